@@ -15,6 +15,9 @@ canrx.prefix := top
 
 include $(foreach level,$(LEVELS),flow/$(level).mk)
 
+# Rules of the project's own checks
+include $(wildcard scripts/*/rules.mk)
+
 STAGES := floorplan pdn scan place
 
 # Levels placed as blocks in the level above, and the views they hand up
@@ -331,3 +334,6 @@ slvt-selftest:
 	  grep -q "^slvt slvt_case: 3 of 4 .*FAIL" $(CHECKS)/selftest/slvt.log || \
 	    { echo "slvt-selftest: no failure at 3 of 4 cells"; exit 1; }; \
 	  echo "slvt-selftest: the SLVT-heavy netlist fails as expected"
+
+# Hand-off views and the full sign-off
+include flow/handoff.mk

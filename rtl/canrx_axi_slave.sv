@@ -702,9 +702,18 @@ module canrx_axi_slave (
     end
   end
 
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   // Design rules
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && rules_armed) begin
       assert (!host_rdata_valid || tag_head != tag_tail || inflight != 3'd0)
         else $error("host read data without a beat in flight");
       assert (!(r_push && r_count == 3'(R_DEPTH)))

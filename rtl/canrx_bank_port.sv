@@ -82,9 +82,18 @@ module canrx_bank_port (
 
   assign busy = bank_req;
 
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   // design rules
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rules_armed) begin
       assert (!bank_req || (owner != 4'd0 && (owner & (owner - 4'd1)) == 4'd0))
         else $error("bank request without a single owner");
       assert ((grant & (grant - 4'd1)) == 4'd0)

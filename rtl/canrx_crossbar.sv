@@ -63,6 +63,15 @@ module canrx_crossbar (
   // tail is full, and since it is registered from the next state it never loses a beat.
   // The host's address reaches the pop only through a compare with the head's bank index,
   // because every other arbiter input is a register.
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < 4; p++) begin : group_input
     logic         accept;
     logic         head_load;
@@ -150,7 +159,7 @@ module canrx_crossbar (
 
     // beat conservation
     always_ff @(posedge group_clk[p]) begin
-      if (rst_n) begin
+      if (rst_n && rules_armed) begin
         assert (!(grant_q && tail_valid))
           else $error("group %0d granted with a full skid buffer", p);
         assert (!tail_valid || head_valid_q)
@@ -172,7 +181,7 @@ module canrx_crossbar (
     // Every beat in a skid buffer moved before the host's current beat, so a granted host
     // read must not be to its word.
     always_ff @(posedge core_clk) begin
-      if (rst_n && (host_rd_valid && host_rd_ready || host_grant != 8'd0)) begin
+      if (rst_n && rules_armed && (host_rd_valid && host_rd_ready || host_grant != 8'd0)) begin
         assert (!(head_valid_q && {head_row_q, head_index} == host_rd_addr))
           else $error("host read of word %0d passed group %0d's queued head write", host_rd_addr, p);
         assert (!(tail_valid && tail_addr == host_rd_addr))
@@ -292,7 +301,7 @@ module canrx_crossbar (
 
     // one access per bank
     always_ff @(posedge core_clk) begin
-      if (rst_n) begin
+      if (rst_n && rules_armed) begin
         assert ((winner & (winner - 4'd1)) == 4'd0 && !(host_grant[b] && group_write))
           else $error("bank %0d has two accesses in one cycle", b);
       end
@@ -423,7 +432,7 @@ module canrx_crossbar (
     assign pair_active[q] = (host_rd_valid && host_rd_addr[2:1] == 2'(q)) || head_term || pipe_busy;
 
     always_ff @(posedge pair_clk[q]) begin
-      if (rst_n) begin
+      if (rst_n && rules_armed) begin
         assert (!(even_read && odd_read))
           else $error("pair %0d reads both banks in one cycle", q);
       end
@@ -450,7 +459,7 @@ module canrx_crossbar (
 
   // one beat per cycle on the host port
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && rules_armed) begin
       assert ((host_grant & (host_grant - 8'd1)) == 8'd0)
         else $error("host beat granted twice");
       assert ((read_valid & (read_valid - 4'd1)) == 4'd0)

@@ -534,9 +534,18 @@ module canrx_filter (
   assign busy = (|pending) | walk_active | flt_req | (rows_in_flight != 4'd0) | rvalid_capture
               | compare_valid | quick_valid | decision_valid;
 
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   // Design rules
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rules_armed) begin
       assert (!flt_rvalid || rows_in_flight > {3'd0, rvalid_capture})
         else $error("canrx_filter: row returned with none requested");
       assert (rows_in_flight <= 4'(TAG_DEPTH))

@@ -121,8 +121,17 @@ module canrx_filter_ram (
   // before it or the host's request keeps the gate open.
   assign active = flt_req || flt_rvalid;
 
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rules_armed) begin
       assert (!(flt_gnt && tail_valid))
         else $error("filter request granted with a full skid buffer");
       assert (32'(head_valid_next) + 32'(tail_valid_next) + 32'(serve_head || serve_input)

@@ -259,9 +259,18 @@ module canrx_group_regs (
 
   assign busy = request || csr_ack || |fifo_config_write || |buffer_config_write || |irq_event || |format_error || irq != irq_next;
 
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   // design rules
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rules_armed) begin
       assert (!(csr_req && (request || csr_ack)))
         else $error("CSR request while another access is outstanding");
     end

@@ -434,9 +434,18 @@ module canrx_ingest #(
   assign header_word = head_data;
   assign busy = word_valid | format_error | ~fifo_empty | core_open;
 
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   // Design rules
   always @(posedge core_clk) begin
-    if (core_rst_n && word_valid) begin
+    if (core_rst_n && rules_armed && word_valid) begin
       assert (!(word_abort && word_index == 5'd0))
         else $error("canrx_ingest: abort word at index 0");
       assert (!word_abort || word_last)
@@ -444,7 +453,7 @@ module canrx_ingest #(
       assert (word_ready || word_index != 5'd0)
         else $error("canrx_ingest: header word 0 held back by the store after header_valid");
     end
-    if (core_rst_n) begin
+    if (core_rst_n && rules_armed) begin
       assert (read_select == DEPTH'(1) << read_index)
         else $error("canrx_ingest: one-hot read select out of step with the read index");
     end

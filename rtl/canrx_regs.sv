@@ -194,9 +194,18 @@ module canrx_regs (
     end
   end
 
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   // Design rules
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && rules_armed) begin
       assert (csr_ack == 4'd0 || (state == STATE_ACK && csr_ack == 4'd1 << group))
         else $error("csr_ack outside the cycle two after csr_req");
       assert (!(state != STATE_IDLE && state != STATE_FINISH && !(source_axi ? axi_csr_req : cfg_csr_req)))

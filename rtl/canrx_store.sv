@@ -126,6 +126,15 @@ module canrx_store (
   endfunction
 
   // Channels
+  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  logic rules_armed;
+  initial rules_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rules_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_channel
     localparam logic [1:0] CHANNEL = 2'(c);
 
@@ -388,7 +397,7 @@ module canrx_store (
 
     // design rules
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && rules_armed) begin
         if (word_accept && !data_phase) begin
           assert (word_index[c] == 5'(header_count))
             else $error("channel %0d: header word %0d arrived as index %0d", c, header_count, word_index[c]);
@@ -581,11 +590,11 @@ module canrx_store (
 
     // index invariants
     always @(posedge clk) begin
-      if (rst_n && ack_stage2_valid && ack_stage2_fifo == 3'(f)) begin
+      if (rst_n && rules_armed && ack_stage2_valid && ack_stage2_fifo == 3'(f)) begin
         assert (!commit_here)
           else $error("FIFO %0d: commit while an acknowledge is in stage 2", f);
       end
-      if (rst_n && fifo_size[f] >= 9'd2) begin
+      if (rst_n && rules_armed && fifo_size[f] >= 9'd2) begin
         assert (fill[f] < fifo_size[f] && put_index[f] < fifo_size[f] && get_index[f] < fifo_size[f])
           else $error("FIFO %0d: index or fill beyond size %0d", f, fifo_size[f]);
         assert ((int'(get_index[f]) + int'(fill[f])) % int'(fifo_size[f]) == int'(put_index[f]))
