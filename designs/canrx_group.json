@@ -3,6 +3,7 @@
   "files": [
     "rtl/canrx_clock_gate.sv",
     "rtl/canrx_sync.sv",
+    "rtl/canrx_rule_arm.sv",
     "rtl/canrx_reset_sync.sv",
     "rtl/canrx_ingest.sv",
     "rtl/canrx_filter.sv",

@@ -60,8 +60,9 @@ canrx_group.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp
 canrx_group.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE_ADJUSTMENT=0.25 \
   SETUP_MARGIN=10 HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-5 $(canrx_group.fill) $(canrx_group.shift_budgets)
 
-# Hold on the extracted route, functional mode then shift mode, repaired to 6 ps where short
-canrx_group.eco = SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE_HOLD_MARGIN=6 $(canrx_group.fill) \
+# Setup and hold on the extracted route, functional mode then shift mode, repaired where short of 10 ps of setup
+# or 12 ps of hold. Sign-off read the group's setup 2 ps and hold 8 ps worse than these figures.
+canrx_group.eco = SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 $(canrx_group.fill) \
   $(canrx_group.shift_budgets)
 canrx_group.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx_group.eco)
 canrx_group.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=final $(canrx_group.eco)

@@ -18,29 +18,37 @@ if {$mode eq "func"} {
 }
 report_corner_slack "routed $mode"
 
-# Hold repair
+# Setup and hold repair
 # The global-route estimate put the core inputs' hold about 5 ps better than extraction, and in shift mode the
-# scan clocks on both trees time the crossings between them for hold. Where the extracted hold is short of the
-# margin, fill comes out, hold buffers go in, the nets of new and moved cells lose their wires,
-# and those nets are routed again.
+# scan clocks on both trees time the crossings between them for hold. Sign-off's own extraction read setup 2 ps
+# and hold 8 ps worse than this one on the group, so the functional pass also repairs setup where it is short of
+# its margin. Where either is short, fill comes out, cells are resized and hold buffers go in, the nets of new,
+# resized and moved cells lose their wires, and those nets are routed again.
 set worst_hold 1.0
 foreach corner $corners {
   set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
 }
-if {$worst_hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
+set worst_setup [sta::worst_slack_scene [sta::find_scene [lindex $corners 0]] max]
+set repair_setup [expr {$mode eq "func" && $worst_setup < $::env(ROUTE_SETUP_MARGIN) * 1e-12}]
+if {$repair_setup || $worst_hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
   # Cells are known by name, since a new buffer can take the handle of a removed filler.
   remove_fillers
   set places {}
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+  }
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
-  # Only the new buffers move: every placed cell is held firm while they are legalized.
+  # Only new and resized cells move: every other placed cell is held firm while they are legalized.
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
@@ -53,7 +61,8 @@ if {$worst_hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -66,7 +75,7 @@ if {$worst_hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "Hold repair after routing in $mode mode: [dict size $touched] nets routed again"
+  puts "Repair after routing in $mode mode: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$mode.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -100,7 +109,7 @@ if {$worst_hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
   set report [open $out/reports/eco_${mode}_drc.rpt]
   set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
   close $report
-  puts "Router violations after the hold repair in $mode mode: $violations"
+  puts "Router violations after the repair in $mode mode: $violations"
   if {$violations > 0} {
     write_db $out/eco_${mode}_failed.odb
     error "detailed route left $violations violations"

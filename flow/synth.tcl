@@ -42,10 +42,15 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
+# Assertions
+# The RTL's design rules are dropped before any optimization, so that an edit to an assertion leaves the netlist
+# as it was. Kept until mapping, they changed how logic was shared and moved the cell count by 63.
+yosys proc
+chformal -remove
+
 # Register names
 # Each register's own wire is marked, so that it stays the name of its net through optimization and later names
 # its flops, where a port or parent wire of the same net would otherwise win.
-yosys proc
 setattr -set register_output 1 {t:$dff %co1:+[Q] w:* %i}
 
 # Generic synthesis

@@ -63,14 +63,14 @@ module canrx_crossbar (
   // tail is full, and since it is registered from the next state it never loses a beat.
   // The host's address reaches the pop only through a compare with the head's bank index,
   // because every other arbiter input is a register.
-  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  // Design rules armed
   logic rules_armed;
-  initial rules_armed = 1'b0;
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      rules_armed <= 1'b1;
-    end
-  end
+
+  canrx_rule_arm u_rule_arm (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .armed (rules_armed)
+  );
 
   for (genvar p = 0; p < 4; p++) begin : group_input
     logic         accept;

@@ -534,14 +534,14 @@ module canrx_filter (
   assign busy = (|pending) | walk_active | flt_req | (rows_in_flight != 4'd0) | rvalid_capture
               | compare_valid | quick_valid | decision_valid;
 
-  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  // Design rules armed
   logic rules_armed;
-  initial rules_armed = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rules_armed <= 1'b1;
-    end
-  end
+
+  canrx_rule_arm u_rule_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (rules_armed)
+  );
 
   // Design rules
   always @(posedge clk) begin

@@ -121,14 +121,14 @@ module canrx_filter_ram (
   // before it or the host's request keeps the gate open.
   assign active = flt_req || flt_rvalid;
 
-  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  // Design rules armed
   logic rules_armed;
-  initial rules_armed = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rules_armed <= 1'b1;
-    end
-  end
+
+  canrx_rule_arm u_rule_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (rules_armed)
+  );
 
   always_ff @(posedge clk) begin
     if (rst_n && rules_armed) begin

@@ -259,14 +259,14 @@ module canrx_group_regs (
 
   assign busy = request || csr_ack || |fifo_config_write || |buffer_config_write || |irq_event || |format_error || irq != irq_next;
 
-  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  // Design rules armed
   logic rules_armed;
-  initial rules_armed = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rules_armed <= 1'b1;
-    end
-  end
+
+  canrx_rule_arm u_rule_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (rules_armed)
+  );
 
   // design rules
   always @(posedge clk) begin

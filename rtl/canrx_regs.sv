@@ -194,14 +194,14 @@ module canrx_regs (
     end
   end
 
-  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  // Design rules armed
   logic rules_armed;
-  initial rules_armed = 1'b0;
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      rules_armed <= 1'b1;
-    end
-  end
+
+  canrx_rule_arm u_rule_arm (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .armed (rules_armed)
+  );
 
   // Design rules
   always_ff @(posedge core_clk) begin

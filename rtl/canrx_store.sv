@@ -126,14 +126,14 @@ module canrx_store (
   endfunction
 
   // Channels
-  // The design rules hold from the first reset on, since registers start unknown in gate-level runs.
+  // Design rules armed
   logic rules_armed;
-  initial rules_armed = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rules_armed <= 1'b1;
-    end
-  end
+
+  canrx_rule_arm u_rule_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (rules_armed)
+  );
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     localparam logic [1:0] CHANNEL = 2'(c);
