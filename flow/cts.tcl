@@ -161,45 +161,82 @@ proc is_scan_flop {term} {
     [string match SDFH* [[[$term getInst] getMaster] getName]]}]
 }
 
-proc scan_chain {block chain} {
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set head $port_net
-  foreach term [$port_net getITerms] {
-    if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
-      set head [[[$term getInst] findITerm Y] getNet]
+# The scan flop whose input a net reaches, directly or through buffers that repair put on the chain, and the
+# buffers passed on the way
+proc scan_load {net {depth 0}} {
+  foreach term [$net getITerms] {
+    if {[is_scan_flop $term]} {
+      return [list [$term getInst] {}]
     }
   }
+  if {$depth < 3} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lassign [scan_load [[$inst findITerm Y] getNet] [expr {$depth + 1}]] flop passed
+        if {$flop ne ""} {
+          return [list $flop [linsert $passed 0 $inst]]
+        }
+      }
+    }
+  }
+  return [list "" {}]
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# A chain from its scan_in to its scan_out. The buffers between the port and the first flop stay as the head, and
+# those between the last flop and the port as the tail. Buffers between two flops are returned apart, since
+# stitching again leaves them without loads.
+proc scan_chain {block chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  lassign [scan_load $head] first passed
+  foreach buffer $passed {
+    set head [[$buffer findITerm Y] getNet]
+  }
   set flops {}
+  set bypassed {}
   set net $head
   while {1} {
-    set next ""
-    foreach term [$net getITerms] {
-      if {[is_scan_flop $term]} { set next [$term getInst] }
-    }
+    lassign [scan_load $net] next passed
     if {$next eq ""} break
     lappend flops $next
+    lappend bypassed {*}$passed
     set net [[$next findITerm QN] getNet]
+  }
+  lassign [scan_load $head] first
+  if {[llength $flops] && $first ne [lindex $flops 0]} {
+    error "scan chain $chain does not start at scan_in\[$chain\]"
   }
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set tail $out_term
-  foreach term [[$out_term getNet] getITerms] {
-    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-      set tail [[$term getInst] findITerm A]
-    }
+  set driver [net_driver [$out_term getNet]]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set tail [$driver findITerm A]
+    set driver [net_driver [$tail getNet]]
   }
   if {[$tail getNet] ne $net} {
     error "scan chain $chain does not end at scan_out\[$chain\]"
   }
-  return [list $head $flops $tail]
+  return [list $head $flops $tail $bypassed]
 }
 
 foreach {clock chains} $::env(SCAN_CHAINS) {
   set ends {}
+  set bypassed {}
   set lengths {}
   set flops {}
   foreach chain $chains {
-    lassign [scan_chain $block $chain] head members tail
+    lassign [scan_chain $block $chain] head members tail passed
     lappend ends $head $tail
+    lappend bypassed {*}$passed
     lappend lengths [llength $members]
     lappend flops {*}$members
   }
@@ -256,6 +293,18 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     puts "Scan chain $chain on $clock: [expr {$end - $position}] flops in leaf order"
     set position $end
   }
+
+  # Buffers left between flops without loads
+  set removed 0
+  foreach buffer [lreverse $bypassed] {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "Scan buffers removed on $clock: $removed of [llength $bypassed]"
 }
 
 # Clock wiring rule
