@@ -215,15 +215,23 @@ proc scan_chain {block chain} {
   if {[llength $flops] && $first ne [lindex $flops 0]} {
     error "scan chain $chain does not start at scan_in\[$chain\]"
   }
+  # The tail goes back from the port through buffers that drive nothing else. A buffer that also drives logic
+  # keeps the old last flop's output, so the tail stops at its load on the way to the port.
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set tail $out_term
   set driver [net_driver [$out_term getNet]]
-  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] &&
+         [llength [[$tail getNet] getITerms]] + [llength [[$tail getNet] getBTerms]] == 2} {
     set tail [$driver findITerm A]
     set driver [net_driver [$tail getNet]]
   }
-  if {[$tail getNet] ne $net} {
-    error "scan chain $chain does not end at scan_out\[$chain\]"
+  set reached [$tail getNet]
+  while {$reached ne $net} {
+    set driver [net_driver $reached]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "scan chain $chain does not end at scan_out\[$chain\]"
+    }
+    set reached [[$driver findITerm A] getNet]
   }
   return [list $head $flops $tail $bypassed]
 }

@@ -11,6 +11,30 @@ source $platform/liberty_suppressions.tcl
 set corners [lmap corner $::env(CORNERS) {dict get {SS slow TT typical FF fast} $corner}]
 define_corners {*}$corners
 
+# Clock gates in shift mode
+# The kit's ICG clock arcs hold only when "ENA + !ENA * SE", which OpenSTA reads as no rising edge once scan_en
+# is held at 1, and shift mode then left every gated register untimed: sign-off found hold misses that the flow
+# did not see. The stages read copies of the sequential libraries without that condition, as sign-off does,
+# written once to the build folder.
+proc timed_seq_lib {kit_lib} {
+  set copy [file join [file dirname $::out] kit [file tail $kit_lib]]
+  if {![file exists $copy]} {
+    file mkdir [file dirname $copy]
+    set file [open $kit_lib]
+    set text [read $file]
+    close $file
+    if {![regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text]} {
+      error "$kit_lib has no clock gate condition to take out"
+    }
+    set temporary $copy.[pid]
+    set file [open $temporary w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $temporary $copy
+  }
+  return $copy
+}
+
 # The kit has two fast views of the SIMPLE RVT cells; the oldest is the platform's own.
 set vt_tags {LVT L RVT R SLVT SL}
 set flop_tag [dict get $vt_tags [lindex $::env(SYNTH_VT) 0]]
@@ -20,7 +44,7 @@ foreach corner $::env(CORNERS) corner_name $corners {
       read_liberty -corner $corner_name \
         [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
-    read_liberty -corner $corner_name [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    read_liberty -corner $corner_name [timed_seq_lib [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]]
   }
   foreach macro $::env(MACROS) {
     read_liberty -corner $corner_name $platform/lib/NLDM/$macro.lib

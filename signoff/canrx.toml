@@ -2,6 +2,9 @@
 include = "signoff/canrx.limits.toml"
 design = "designs/canrx.json"
 
+# About 113,000 placed cells with the four groups, against 25,000 in one group
+patience = 3
+
 [files]
 synth = "build/canrx/synth.v"
 odb = "build/canrx/final.odb"
