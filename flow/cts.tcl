@@ -93,6 +93,7 @@ foreach port {core_clk can_clk} {
   # A gate's registers get leaf buffers, and the gate moves to their center. A gate whose leaves are more than
   # two or spread wider than a leaf gets the stronger cell.
   set count 0
+  set copied 0
   set mid_level {}
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
@@ -109,12 +110,39 @@ foreach port {core_clk can_clk} {
     foreach leaf $leaves {
       [lindex $leaf 2] connect $gated
     }
-    lassign [item_extent $leaves] x0 y0 x1 y1
-    set wide [expr {[llength $leaves] > 2 || $x1 - $x0 + $y1 - $y0 > $leaf_span}]
-    $gate swapMaster [$db findMaster [expr {$wide ? $wide_gate_master : $gate_master}]]
-    lassign [center_of $leaves] x y
-    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    lappend mid_level [list $x $y [$gate findITerm CLK]]
+
+    # A gate whose leaves spread wider than a mid buffer's reach is copied, one copy for each cluster of
+    # leaves. With one gate, the long net to its scattered leaves made those registers the latest of the group
+    # (84.6 ps of core_clk skew at SS).
+    set clusters [split_by_place $leaves $mid_sinks $mid_span]
+    set copies [list $gate]
+    for {set index 1} {$index < [llength $clusters]} {incr index} {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block [$gate getName]_copy${index}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach leaf [lindex $clusters $index] {
+        [lindex $leaf 2] disconnect
+        [lindex $leaf 2] connect $net
+      }
+      lappend copies $copy
+      incr copied
+    }
+    foreach copy $copies cluster $clusters {
+      lassign [item_extent $cluster] x0 y0 x1 y1
+      set wide [expr {[llength $cluster] > 2 || $x1 - $x0 + $y1 - $y0 > $leaf_span}]
+      $copy swapMaster [$db findMaster [expr {$wide ? $wide_gate_master : $gate_master}]]
+      lassign [center_of $cluster] x y
+      $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $copy setPlacementStatus PLACED
+      lappend mid_level [list $x $y [$copy findITerm CLK]]
+    }
   }
 
   # Free registers
@@ -144,8 +172,8 @@ foreach port {core_clk can_clk} {
   set y [expr {min(max(($y + $center_y) / 2, $core_y0 + 0.5), $core_y1 - 1.0)}]
   set root [drive_loads clock_root_$port $root_master $branch_level [list $x $y]]
   [lindex $root 2] connect $port_net
-  puts [format "Clock tree of %s: %d free registers, %d gates, %d free leaves, %d mid drivers, %d branches" \
-    $port [llength $registers] [llength $gates] [llength $leaf_level] [llength $mid_level] [llength $branch_level]]
+  puts [format "Clock tree of %s: %d free registers, %d gates and %d copies, %d free leaves, %d mid drivers, %d branches" \
+    $port [llength $registers] [llength $gates] $copied [llength $leaf_level] [llength $mid_level] [llength $branch_level]]
 }
 
 global_connect
