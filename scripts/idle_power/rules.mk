@@ -24,7 +24,7 @@ top-idle-power:
 	  --windows scripts/idle_power/windows.txt --out $(IDLE_POWER)/canrx
 
 # Self-test
-# The idle window of this case lies inside the sustained host read, so the check must fail on the idle share alone,
+# It reads the routed group, so it runs with make signoff and not in CI. The idle window of this case lies inside the sustained host read, so the check must fail on the idle share alone,
 # with the bench passing and the activity annotated.
 idle-power-selftest:
 	@mkdir -p $(IDLE_POWER)/selftest
@@ -36,5 +36,3 @@ idle-power-selftest:
 	  if grep -q "^idle_power: FAIL:\|annotated .*: FAIL$$" $(IDLE_POWER)/selftest.log; then \
 	    echo "idle-power-selftest: the check failed for another reason"; exit 1; fi; \
 	  echo "idle-power-selftest: the busy idle window fails as expected"
-
-checks-selftest: idle-power-selftest
