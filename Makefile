@@ -127,8 +127,8 @@ ci-flow: group-check
 # Function checks of both levels; the group is tested where it stands in the top's bench
 .PHONY: function top-early-synth
 function:
-	signoff run signoff/canrx.toml --only lock,design,bench,mutants --out $(BUILD)/function/canrx
-	signoff run signoff/canrx_group.toml --only lock,design,bench,mutants --out $(BUILD)/function/canrx_group
+	signoff run signoff/canrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function/canrx
+	signoff run signoff/canrx_group.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function/canrx_group
 
 # The top is not placed in CI, so its constraints are judged on the synthesized netlist
 top-early-synth: $(BUILD)/canrx/synth.v
@@ -162,7 +162,7 @@ targets-selftest: $(BUILD)/canrx_group/place.odb
 	  done; \
 	  echo "targets-selftest: the bad targets file fails as expected"
 
-# Clock tree, routing and layout of a hardened level
+# Clock tree, routing and layout of each level
 # Each stage reads the database of the one before and the constraints. Hold is repaired in shift mode after the
 # functional repair of the tree, and checked on the extracted route in each mode in turn, and the last pass writes the final database with its DEF and netlist. Finishing extracts and
 # reports them, and the GDS is streamed from the DEF.
@@ -192,28 +192,35 @@ eco_func.products = eco.odb eco.spef
 eco_shift.products = final.odb final.spef final.def final.v
 finish.products = reports/final.rpt
 
+# A level's own script for a stage, where flow/LEVEL/ has one, takes the place of the shared script. LEVEL.STAGE.sources
+# names the further files that a stage reads, and every level has its blocks' views as inputs.
+layout_script = $(or $(wildcard flow/$(1)/$($(2).script).tcl),flow/$($(2).script).tcl)
+stream_script = $(or $(wildcard flow/$(1)/stream.py),flow/stream.py)
+
 define layout_rules
-$(BUILD)/$(1)/$(2).inputs: FORCE $(BUILD)/$(1)/$($(2).upstream)
+$(BUILD)/$(1)/$(2).inputs: FORCE $(BUILD)/$(1)/$($(2).upstream) $($(1).block_views)
 	@mkdir -p $(BUILD)/$(1)/reports
-	@flow/stamp.sh $$@ "$($(1).level) $($(1).$(2))" flow/$($(2).script).tcl flow/load_corners.tcl \
-	  $(foreach mode,$($(2).constraints),constraints/$(1)_$(mode).sdc) $(BUILD)/$(1)/$($(2).upstream)
+	@flow/stamp.sh $$@ "$($(1).level) $($(1).$(2))" $(call layout_script,$(1),$(2)) $($(1).$(2).sources) \
+	  flow/load_corners.tcl $(foreach mode,$($(2).constraints),constraints/$(1)_$(mode).sdc) $($(1).block_views) \
+	  $(BUILD)/$(1)/$($(2).upstream)
 
 $(addprefix $(BUILD)/$(1)/,$($(2).products)) &: $(BUILD)/$(1)/$(2).inputs
-	env $(call stage_env,$(1),$(2)) $(OPENROAD) -no_init -no_splash -exit flow/$($(2).script).tcl \
+	env $(call stage_env,$(1),$(2)) $(OPENROAD) -no_init -no_splash -exit $(call layout_script,$(1),$(2)) \
 	  > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
-	@grep -E "^(Clock tree|tree|cts|placed|global_route|repaired|routed|Hold repair|Router|final)" $(BUILD)/$(1)/$(2).log \
+	@grep -E "^(Clock tree|tree|cts|placed|global_route|repaired|routed|Repair after|Router|final)" $(BUILD)/$(1)/$(2).log \
 	  | tee $(if $(filter finish,$(2)),$(BUILD)/$(1)/reports/final.rpt,/dev/null)
 
 .PHONY: $($(1).prefix)-$(2)
 $($(1).prefix)-$(2): $(addprefix $(BUILD)/$(1)/,$($(2).products))
 endef
 
+# The GDS of a level holds the GDS of its hardened blocks, which LEVEL.stream_inputs names.
 define stream_rules
-$(BUILD)/$(1)/stream.inputs: FORCE $(BUILD)/$(1)/final.def
-	@flow/stamp.sh $$@ "$($(1).level)" flow/stream.py $(BUILD)/$(1)/final.def
+$(BUILD)/$(1)/stream.inputs: FORCE $(BUILD)/$(1)/final.def $($(1).stream_inputs)
+	@flow/stamp.sh $$@ "$($(1).level)" $(call stream_script,$(1)) $(BUILD)/$(1)/final.def $($(1).stream_inputs)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stream.inputs
-	env $(call stage_env,$(1),stream) klayout -zz -r flow/stream.py \
+	env $(call stage_env,$(1),stream) klayout -zz -r $(call stream_script,$(1)) \
 	  > $(BUILD)/$(1)/stream.log 2>&1 || (tail -20 $(BUILD)/$(1)/stream.log; exit 1)
 	@tail -1 $(BUILD)/$(1)/stream.log
 
@@ -222,8 +229,8 @@ $($(1).prefix)-gds: $(BUILD)/$(1)/final.gds
 $($(1).prefix)-layout: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/final.rpt
 endef
 
-$(foreach level,$(HARDENED),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rules,$(level),$(stage)))))
-$(foreach level,$(HARDENED),$(eval $(call stream_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

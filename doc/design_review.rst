@@ -182,14 +182,18 @@ run, the row says so.
        registers land 160 to 215 ps after the free-running top registers that
        face them, against 100 ps.
      - High
-     - The gate's delay is an open row of the plan's latency table. The
-       remedy is chosen from a stronger regional ICG, gates fed from taps
-       higher up the tree, matching gates or delay on the free-running
-       group-facing top registers, and no inferred local gates on top flops
-       near the limit.
-     - Open until the clock-tree run (SS latency at every SRAM clock pin, at
-       gated and free-running top flops and at the group's port registers,
-       and flat timing for the skew between top and group port registers)
+     - The regional gates are SLVT ICGx5 cells of 22 to 24 ps at SS on the
+       trunk's taps. Every branch of top registers, gated or free-running,
+       starts with pad buffers that bring it to a common target. The banks
+       take their pair gate's output through one buffer, ahead of their
+       input registers. Still open: registers that placement puts far from
+       their gate reach 436 ps; moved into the gate's column they met the
+       limit, but the top then did not route.
+     - Clock-tree run of the top (runs/09_top_layout.rst): latency at SS, TT
+       and FF of the taps, the gates, the group pins, every SRAM clock pin
+       and the top registers, on the tree stage's wire estimate. Routed
+       figures and flat timing for the skew between top and group port
+       registers are still to be run.
    * - A dedicated buffer's flag is sampled before the previous frame to it
        commits
      - Frame A for buffer 3 is accepted and its word 0 waits for a bank that

@@ -221,59 +221,77 @@ pin and the group. In shift mode every clock gate is opened by ``scan_en``.
 Core clock trunk
 ----------------
 
-The core_clk trunk is a buffered H-tree on M6 and M7 with double width and
-spacing. It leaves the root mux at the southwest corner, runs to the die
-center and splits into two, four and eight taps. Each of the four slots has
-two taps, one for the group gate at the group's south edge and one for the
-bank-pair gate between banks 2p and 2p+1. All eight taps have the same
-buffers and wire lengths, so they stay matched at every corner. From the pin
-the trunk runs about 360 um to the center, 116 um and 58 um through the next
-two levels and about 45 um to each tap, about 580 um in all (estimate). That
-is 40 um more than the 540 um from which the 225 ps trunk budget below was
-derived, on the first plan's die, so the clock-tree run must confirm it. Top
-flops outside the regional gates hang on matched branches of the same trunk.
+The core_clk trunk is an H-tree of inverters. It leaves the root mux
+at the southwest corner, runs north along the west end, turns east into the
+channel under the groups and follows the channel to the center node, where it
+splits into two, four and eight taps. The center node, the two half nodes and
+the four slot nodes all lie on the channel line. Each slot node stands between
+its two gates, at the point where both are equally far away: the group gate in
+the channel right under the group's core_clk pin and the pair gate in the pair
+column a few rows under the banks' clock pins. Every tap therefore sees the same
+cells and the same wire at each level, about 386 um to the center, 116 um and
+58 um through the next two levels and 19 um to the gate, 579 um in all.
 
-Latency split at SS, from the core_clk pin:
+The trunk's stages are SLVT inverters (INVx13), one every 100 um or less, six
+of them to the center and three more to each tap, so the clock reaches every
+gate upright. On these wires an inverter takes about half the delay of a
+buffer. The wrapper's AO22 root mux takes the SLVT x2 size in the layout. The
+kit allows M6 and M7 wires only at 1, 5 and 9 times the minimum width, and
+extraction gave a 0.16 um trunk wire the same 12 ohm per um as a minimum one,
+so the trunk keeps the minimum width and takes double spacing (0.064 um). A
+trunk routed alone on M6 and M7 had no router violation. In the full route the
+clock nets take M4 to M7, as set in the floorplan, since the M6 and M7 limit
+with the trunk's rule has not yet been tried at the router's full track
+capacity. The
+regional gates are SLVT ICGx5 cells. Top flops outside the regional gates hang
+on branches of the same trunk: each branch starts with a pad buffer at the
+nearest upright trunk node, and pads are added until the branch's registers
+land at the common target.
+
+Below each gate the top's registers get pads, mids and leaves. A group gate
+drives its group's core_clk pin and one pad. A pair gate drives one pad and one
+buffer for the clock pins of its two banks, so the banks lead their input
+registers by about 60 ps and the 50 ps hold of the fakeram inputs needs no hold
+buffers there. The filter RAMs stay on their register leaves, since an earlier
+RAM clock would bring ``flt_rdata`` into the group before its 80 ps hold
+budget.
+
+Placement draws the pair read registers and the groups' input buffers up to
+230 um from their gates towards the read merge at the center, and the trees
+below the gates reach the farthest of them at up to 436 ps at SS, over the 350
+ps limit. Moving each gate's registers into its column (flow/canrx/columns.tcl,
+``COLUMN_PITCH``) brought every gated branch to 316 to 346 ps, but global
+routing then did not clear its overflow, while the placed top without the move
+routed globally in three minutes. The flow therefore keeps placement's
+positions for now, and the top misses the latency and skew limits at those
+registers until placement holds them near their gates in a routable way.
+
+Latency split at SS, from the core_clk pin, as built (the clock-tree stage's
+wire estimate; the top is not routed yet):
 
 =====================================  ========  ==============================
-Segment                                Budget    Against the limit
+Segment                                Budget    Built
 =====================================  ========  ==============================
-Pin to each of the eight taps          225 ps    Taps matched within 40 ps
-Tap to a free-running top flop or      115 ps    340 ps against 350 ps
-SRAM clock pin
-Regional gate, clock pin to gated      Open      An ICGx1 alone takes 120 to
-clock                                            150 ps
-Pair gate to the bank SRAMs and the    Open      Top sinks, so tap, gate and
-pair's registers                                 branch within 350 ps
-Group gate to filter RAM p, its port   Open      Top sinks, within 350 ps
-logic and the crossbar's input
-buffer of group p
-Group gate to the group's clock pin    30 ps
-Group clock pin to group flops         160 ps    415 ps plus the gate, against
-                                                 600 ps
-Top registers facing a group           320 to    Within 100 ps of the group's
-(crossbar inputs, CSR, filter RAM      345 ps    port registers
+Pin to each of the eight taps          225 ps    213 to 219 ps, spread 5.5 ps
+Regional gate, clock pin to gated      30 ps     22 to 24 ps (ICGx5 SLVT)
+clock
+Tap to a free-running top flop or      115 ps    Top registers at 309 to 434 ps
+top flop behind a gate                           (1st to 99th percentile),
+                                                 median 338 ps
+Pair gate to the bank clock pins                 275 to 282 ps, about 60 ps
+                                                 before the bank registers
+Group gate to the group's clock pin    30 ps     236 to 241 ps at the pins
+Group clock pin to group flops         160 ps    139 to 190 ps in the group,
+                                                 143 to 154 ps at its port
+                                                 registers
+Top registers facing a group           320 to    318 to 397 ps, mean 339 ps
+(crossbar inputs, CSR, filter RAM      345 ps
 port, gate control)
 =====================================  ========  ==============================
 
-The trunk needs at least five buffer levels over its length and the AO22
-root mux (about 31 ps). With SLVT buffers on double-width M7 the pin to each tap takes
-210 to 225 ps from the SS Liberty (245 ps with LVT), so the trunk buffers are
-SLVT. There are few of them, so they cost little against the SLVT limit. The
-skew limit is 80 ps within the top and within each group.
-
-The regional gate's own delay is an open item. With an ICGx1 at a tap, the
-bank SRAMs behind a pair gate and the top flops behind a group gate land
-above 350 ps, and the group's port registers land 160 to 215 ps after the
-free-running top registers that face them, against 100 ps. The remedy is
-chosen and measured in the clock-tree run, from these means: a stronger
-regional ICG whose delay then enters this table, gates fed from taps higher up
-the tree, matching gates or delay on the free-running group-facing top
-registers, and no inferred local gates on top flops whose latency is near the
-limit. Until that run, the open rows, the group port budgets below and the
-enable timing rest on the assumption that the remedy meets the table. The
-group's port registers are never behind a synthesized local ICGx1 inside the
-group.
+The group's port registers therefore sit about 379 to 395 ps from the pin. The
+skew limit is 80 ps within the top and within each group. The group's port
+registers are never behind a synthesized local ICGx1 inside the group.
 
 Regional gates
 --------------
@@ -667,7 +685,16 @@ message-lost bit of a drop at the decision at the end of the frame.
 Trunk measurements
 ==================
 
-The tap latencies at SS, the spread of the eight taps, the latency to top
-flops, SRAMs and group flops, the regional gate's delay and the skew between
-top and group port registers come from the clock tree runs recorded under
-runs/.
+The trunk's taps as built, from the clock-tree stage on its wire estimate (12
+ohm and 0.11 fF per um for clock wires, as extracted on the spaced M6 and M7
+trunk). The top has not been routed yet, so no figure here is extracted. The
+run is recorded in runs/09_top_layout.rst with the rest of its figures.
+
+=========================  ==============  ==============  ==============
+Figure                     SS              TT              FF
+=========================  ==============  ==============  ==============
+Pin to the eight taps      213 to 219 ps   177 to 182 ps   160 to 164 ps
+Spread of the taps         5.5 ps          4.6 ps          4.3 ps
+Regional gate (ICGx5)      22 to 24 ps     17 to 18 ps     14 to 15 ps
+Group core_clk pins        236 to 241 ps   194 to 198 ps   175 to 178 ps
+=========================  ==============  ==============  ==============

@@ -25,3 +25,51 @@ canrx.scan =
 # Chains 0 to 2 on the core_clk tree, 3 on the cfg_clk tree
 canrx.place = PLACE_DENSITY=0.60 PLACE_MAX_WIRE=120 PLACE_SLEW_MARGIN=10 PLACE_SETUP_MARGIN=30 \
   SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3'
+
+# Every layout stage of the top runs on eight threads.
+canrx.threads = THREADS=8
+
+# Clock trees
+# core_clk: the trunk in flow/canrx/trunk.tcl from the AO22 root mux (SLVT x2 in place of the wrapper's x1) to the
+# eight regional gates (ICGx5 SLVT), an inverter every 100 um or less, with minimum width and double spacing. Below each gate and on the free-running branches, pads, mids and leaves of SLVT buffers, with leaves of
+# up to 24 registers within 30 um and mids of 6 leaves within 50 um. Pads are added until each branch's registers
+# lie at 330 ps at SS on the tree's wire estimate. Clock wires are estimated at 12 ohm and 0.11 fF per um, as
+# extracted on the spaced M6 and M7 trunk. The registers behind each gate stay where placement put them: moved
+# into their gates' columns (COLUMN_PITCH=2.0) they met the latency limit, but global routing then did not clear
+# its overflow, while the placed top without the move routed globally in three minutes.
+canrx.cts = CORNERS='SS FF' SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3' \
+  TRUNK_ROOT_MUX=AO22x2_ASAP7_75t_SL TRUNK_BUFFER=INVx13_ASAP7_75t_SL TRUNK_SEGMENT=100 TRUNK_WEST_OFFSET=10 \
+  TRUNK_PAIR_DEPTH=6 TRUNK_RULE='0.032 0.064' REGIONAL_GATE=ICGx5_ASAP7_75t_SL CLOCK_WIRE_RC='0.0121 0.11' \
+  CLOCK_BUFFERS='BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL' \
+  CLOCK_GATES='ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL' CLOCK_FANOUT='24 6 10' CLOCK_SPAN='30 50 60' \
+  CLOCK_GATE_LADDER='ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL' \
+  CLOCK_TARGET_PS=330 CLOCK_PAD_PS=20 CLOCK_TRIM_PS=15 \
+  CLOCK_BRANCH_LADDER='BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
+  CLOCK_LEAF_LADDER='BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
+  COLUMN_PITCH= SETUP_MARGIN=30 HOLD_MARGIN=8 REPAIR_MAX_WIRE=120 HOLD_SHIFT_INPUTS= $(canrx.threads)
+canrx.cts.sources = flow/canrx/columns.tcl flow/canrx/trunk.tcl flow/canrx/clock_report.tcl
+
+# Hold of the shift mode before routing
+canrx.shift_hold = CORNERS='SS FF' HOLD_MARGIN=8 $(canrx.threads)
+
+# Routing
+# Clock nets above the leaves take M4 to M7, as in the floorplan. The global router keeps the full track capacity:
+# with a quarter of it held back it had not cleared its overflow after 14 extra iterations (20 minutes), where an
+# analysis route with the full capacity left an overflow of 132 after ten.
+canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL'
+canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
+  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-5 HOLD_SHIFT_INPUTS= $(canrx.fill) $(canrx.threads)
+
+# Hold on the extracted route, functional mode then shift mode
+canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=6 HOLD_SHIFT_INPUTS= $(canrx.fill) \
+  $(canrx.threads)
+canrx.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx.eco)
+canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=final $(canrx.eco)
+
+# Final figures, with the trunk's taps at each corner
+canrx.finish = CORNERS='SS TT FF' $(canrx.threads)
+canrx.finish.sources = flow/finish.tcl flow/canrx/clock_report.tcl
+
+# GDS with the groups' own layout in place of their abstracts
+canrx.stream_inputs = $(BUILD)/canrx_group/final.gds

@@ -26,3 +26,24 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
 handoff: group-handoff top-handoff
+
+# Full sign-off
+# Every level is built to GDS with the group's views taken from its routed layout, the group is signed off before
+# the top (whose levels check reads the group's run under build/signoff), and the project's own checks follow.
+# Each step runs whatever failed before it, and the target fails at the end if any step failed.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory canrx_group.views_from=final canrx.scan_from=final canrx.slvt_from=final
+SIGNOFF_CHECKS = group-scan-shift top-scan-shift xcheck group-slvt top-slvt group-clocks top-clocks flat-timing \
+  group-idle-power top-idle-power checks-selftest idle-power-selftest
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	step() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	step $(SIGNOFF_MAKE) group-layout group-views; \
+	step signoff run signoff/canrx_group.toml; \
+	step $(SIGNOFF_MAKE) top-layout top-views; \
+	step signoff run signoff/canrx.toml; \
+	for check in $(SIGNOFF_CHECKS); do step $(SIGNOFF_MAKE) $$check; done; \
+	step $(SIGNOFF_MAKE) handoff; \
+	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi; \
+	echo "make signoff: every step passed"

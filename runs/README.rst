@@ -16,6 +16,7 @@ Run   Tree                          Level                  Stage         WNS (ps
 06    0368c2c                       canrx                  placement     +14.2      0         +22.9      n/a       n/a    51,853       06
 07    584eeb7, clean clone          canrx_group            placement     +32.6      0         -38.6      n/a       n/a    4,150        07
 07    584eeb7, clean clone          canrx                  placement     +27.1      0         +24.1      n/a       n/a    51,862       07
+09    feba60b, working tree         canrx                  clock trees   -1.8       -1.8      +4.2 (FF)  see 09    n/a    n/a          09
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
