@@ -16,7 +16,11 @@ Run   Tree                          Level                  Stage         WNS (ps
 06    0368c2c                       canrx                  placement     +14.2      0         +22.9      n/a       n/a    51,853       06
 07    584eeb7, clean clone          canrx_group            placement     +32.6      0         -38.6      n/a       n/a    4,150        07
 07    584eeb7, clean clone          canrx                  placement     +27.1      0         +24.1      n/a       n/a    51,862       07
+08    143433d                       canrx_group            sign-off      +9.4       0         +12.0 (FF) 0         0      4,437        08
 09    feba60b, working tree         canrx                  clock trees   -1.8       -1.8      +4.2 (FF)  see 09    n/a    n/a          09
+10    318f918                       canrx                  sign-off      n/a        n/a       n/a        n/a       n/a    n/a          10
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
+Run 08 is the group's signed-off layout (SIGNOFF PASS); run 10 is the top's first full sign-off run,
+made before the top was routed.

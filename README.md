@@ -8,11 +8,15 @@ as two levels: the channel-group partition `canrx_group` (four channels), harden
 four times, and the top `canrx` with the eight 256x128 message banks, the four 64x256 filter RAMs,
 the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with its regional gates.
 
-![Top level after placement](runs/canrx_place.png)
+![Group after routing](runs/canrx_group_route.png)
 
-The design is **not signed off**. The RTL, testbench and both levels through placement are done, the
-group has been routed once, and the top has no clock tree or routing yet. The figures below come from
-commit 584eeb7 (a clean build of the flow and the CI run) unless a row names another run.
+The design is **not signed off**. `canrx_group` is signed off on its own: `signoff run
+signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08). The top
+`canrx` has its core_clk trunk and clock trees but is not routed, so it has no GDS, and its first full
+sign-off run (runs/10) failed on every check that reads the layout and on gatesim. Every open item of
+the top stands in signoff/pending. RTL freeze is not declared yet, since the top's routing and its
+gate-level failure may still call for RTL changes. Figures below come from the runs that each row
+names, on commits b56605c (group) and 318f918 (top).
 
 ## Targets and results
 
@@ -21,32 +25,55 @@ commit 584eeb7 (a clean build of the flow and the CI run) unless a row names ano
 | Sustained host read, cycles without a beat | 0 | 0 | bench test=workload |
 | First read beat after AR, uncontended | 6 cycles | 6 | bench test=latency |
 | Header decision, uncontended, from the word-0 handshake | 24 cycles | 22 | bench test=latency |
-| Group cells at synthesis (planned 24,000) | 48,000 | 23,936 (INGEST_DEPTH 18) | runs/02 |
-| Top's own cells at synthesis (planned 17,000) | 34,000 | 21,544 | runs/04 |
-| Group placed WNS at SS (scan, gates, derates, uncertainty) | no worse than -56 ps | +32.6 ps, TNS 0 | runs/07 |
-| Top placed WNS at SS | no worse than -56 ps | +27.1 ps, TNS 0 | runs/07 |
-| Group routed setup at SS / hold at FF | 0 ps | +44.4 / +6.8 ps | runs/05 |
-| Group core_clk skew at SS, routed | 80 ps | 51.0 ps | runs/05 |
-| Group can_clk insertion / skew at SS, routed | 350 / 80 ps | 169 / 36.8 ps | runs/05 |
-| SLVT share of cells | 25 % | 2.7 % group routed, 0.9 % top placed | runs/05, runs/07 |
-| Idle power against full load | 15 % | not measured yet | |
-| Static IR drop (1.0 % group, 2.0 % top) | | not measured yet | |
-| core_clk insertion, skew, trunk taps within 40 ps | 350/600/80/100/40 ps | not built yet | |
+| Line / branch coverage (top bench, both levels) | 90 % | 99.8 % / 99.7 % (group alone 100 / 100 %) | runs/10, runs/08 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 group | runs/10, runs/08 |
+| Group cells at synthesis (planned 24,000) | 48,000 | 24,031 | runs/08 |
+| Top's own cells at synthesis (planned 17,000) | 34,000 | 21,474 logic cells | runs/10 |
+| Group setup at SS / hold at FF, routed, both modes | 0 ps | +9.4 / +12.0 ps | runs/08 |
+| Group core_clk skew / can_clk skew at SS, routed | 80 ps | 43.2 / 38.2 ps | runs/08 |
+| Group clock slew at register clock pins, TT | 60 ps | 36.5 ps (74.5 ps at the root net's loads) | runs/08 |
+| Group static IR drop | 1.0 % | 0.13 % | runs/08 |
+| Group idle power against full load | 15 % | 1.77 % (0.075 of 4.26 mW) | runs/08 |
+| SLVT share of cells | 25 % | 2.41 % group routed, 2.81 % top after the tree | runs/08, runs/10 |
+| core_clk trunk taps matched, SS / TT / FF | 40 ps | 5.5 / 4.6 / 4.3 ps, wire estimate | runs/09 |
+| core_clk insertion at top flops and SRAM pins, SS | 350 ps | top flops 291 to 436 ps, SRAM pins 275 to 349 ps, wire estimate | runs/09 |
+| core_clk skew within the top, SS | 80 ps | 145 ps, wire estimate | runs/09 |
+| core_clk insertion at group flops, SS | 600 ps | about 375 to 431 ps, estimate | runs/09 |
+| Top and group port registers, SS | 100 ps | not measured on a routed top | |
+| Top setup / hold, routed | 0 ps | not routed; -82 ps setup after repair at global route | runs/09 |
+| Top idle power against full load | 15 % | 12.85 % trial on estimated wires, not a sign-off figure | runs/10 |
+| Top static IR drop | 2.0 % | not measured | |
 
 ## Status
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
-Murphi models of the FIFO index protocol (`make model`), the whole RTL of both levels, the reference
-model and the self-checking testbench (ten runs, all passing; line coverage 99.8 %, branch 99.7 %;
-mutants 29 of 30 at both levels), constraints for the func and shift modes of both levels, the flow
-through placement at both levels, group views for the top, scan chains stitched by location and
-flushed by simulation at both levels, the four-state simulation and the SLVT count, and the CI checks
-of floorplan and scan targets.
+the Murphi models of the FIFO index protocol (`make model`), the RTL of both levels, the reference model
+and the self-checking testbench, constraints for the func and shift modes of both levels, and the
+whole group: scan, clock trees, routing, hold and setup repair on the routed database, GDS, views for
+the top (LEF, and Liberty at SS, TT and FF, each corner in a session of its own), and its sign-off
+(SIGNOFF PASS, recorded in runs/signoff.csv). The project's own checks exist at both levels, each with
+a self-test that fails on a bad input: scan flush of every chain, four-state simulation, SLVT share,
+clock insertion, skew, tap matching and slew at every corner, flat timing across the hierarchy, and
+idle power by clock domain. `make signoff` rebuilds both levels and runs sign-off and these checks,
+and `make handoff` gathers each level's GDS, LEF, Liberty, netlist, SPEF and constraints.
 
-Open: the core_clk trunk and the top's clock trees, routing and GDS; the group's shift-mode hold repair
-after routing; the full sign-off runs of both levels and `make signoff`; the project's own checks for
-clock latency and skew across the levels, idle power and flat timing; and RTL freeze. No full sign-off
-run has been made, so signoff/pending lists nothing yet.
+Open, with the top's sign-off rows in signoff/pending:
+
+- The top is not routed. Global routing clears its overflow only at the full track capacity and
+  then misses setup by 82 ps after repair, and placement draws the pair read registers and the
+  groups' input buffers up to 230 um from their regional gates, where they reach 436 ps (145 ps of
+  skew). Moving them into their gates' columns met the latency limit but did not route (runs/09).
+- The top's synthesized netlist fails every sign-off gate-level run at its first register access,
+  while the project's own gate-level run of the same netlist with the groups' netlists passes. The
+  cause is not found (runs/10).
+- In shift mode scan_clk reaches each group's can_clk pin about 200 ps before its core_clk pin, and
+  flat timing of a development tree found hold at -175 ps inside the groups (runs/10).
+- The group's core_clk tree takes 185.7 ps from its pin against the plan's 160 ps share, and its root
+  net's loads see 74.5 ps of slew at TT. `make group-clocks` fails on both (runs/08).
+- The group's gate stays open through whole frames, 84 % of the full-load window, and 747 of the top's
+  flops still see a clock in the idle window of the trial (runs/10).
+- Flat timing, the clock checks and idle power of the routed top, the top's GDS and hand-off views,
+  and RTL freeze.
 
 ## Use
 
@@ -56,12 +83,16 @@ platform at `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache fold
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: lock, design, bench and mutants of both levels, the group through placement with its constraint, supply and target checks, and `signoff --early` on the placed group and the top's netlist |
+| `make ci` | The test command of CI: lock, design, bench, coverage and mutants of both levels, the group through placement with its constraint, supply and target checks, `signoff --early` on the placed group and the top's netlist, the four-state run and the self-tests of the project's checks |
 | `make group-place`, `make top-place` | A level through placement (`THREADS=4` by default) |
-| `make group-layout` | The group's clock tree, routing, final reports and GDS |
+| `make group-layout`, `make top-layout` | A level's clock trees, routing, ECO, final reports and GDS (`canrx_group.views_from=final` for the group's routed views) |
+| `make signoff` | Both levels from a clean build to GDS, `signoff run` of both, and every check of the project's own |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of each level under build/handoff |
 | `make group-views` | LEF and Liberty (SS, TT, FF) of the group for the top |
 | `make model` | The Murphi models (rumur, outside CI) |
 | `make group-scan-shift`, `make xcheck`, `make group-slvt` | The project's own scan flush, four-state simulation and SLVT count, each with a self-test (`make checks-selftest`) |
+| `make group-clocks`, `make top-clocks`, `make flat-timing` | The project's own clock insertion, skew and slew check of each routed level, and flat timing of the top with the groups' netlists and SPEF, each with a self-test (`make clock-check-selftest`, `make flat-timing-selftest`) |
+| `make group-idle-power`, `make top-idle-power` | Idle against full-load standard-cell power at TT from the gate-level workload, by clock domain (self-test `make idle-power-selftest`) |
 | `make pictures` | The small layout pictures under runs/ |
 
 Stages are redone when the content of their inputs changes, and each saves a database under
