@@ -409,6 +409,13 @@ utilization and about 1.5:1 for the core, on rows of 0.27 um and sites of
 0.054 um. The top's floorplan is derived from this outline, and the figures of
 both trials are given under Trial synthesis.
 
+The group as signed off (runs/08) was synthesized with its assertions removed
+ahead of optimization, which gives 24,031 cells, and its outline at the same
+58% is 105.678 x 71.55 um (1.48:1). The top's floorplan script places the
+groups from the abstract's own size, so the 115.776 um step between groups
+stays and leaves 10.10 um between them. The top's die stays 546.75 x
+182.25 um.
+
 Top outline
 -----------
 
@@ -698,3 +705,15 @@ Spread of the taps         5.5 ps          4.6 ps          4.3 ps
 Regional gate (ICGx5)      22 to 24 ps     17 to 18 ps     14 to 15 ps
 Group core_clk pins        236 to 241 ps   194 to 198 ps   175 to 178 ps
 =========================  ==============  ==============  ==============
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. Coverage is above the 90% bar at both levels
+(99.8% of lines and 99.7% of branches in the top's bench, 100% and 100% in
+the group's) and is checked in CI, and the group is signed off on the current
+RTL. The top is not routed, and its gate-level run fails at the first register
+access for a reason not yet found, so both may still call for RTL changes.
+The freeze is declared, with the measured outlines of both levels, once the
+top is routed and its sign-off run shows no miss that needs the RTL.
+
