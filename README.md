@@ -16,7 +16,8 @@ signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (ru
 sign-off run (runs/10) failed on every check that reads the layout and on gatesim. Every open item of
 the top stands in signoff/pending. RTL freeze is not declared yet, since the top's routing and its
 gate-level failure may still call for RTL changes. Figures below come from the runs that each row
-names, on commits b56605c (group) and 318f918 (top).
+names, on commits b56605c (group) and 318f918 (top). CI (`.ci/run`, which runs `make ci`) passed on a
+clean clone of commit 17e0b3c in 8 min 41 s with an empty HOME and build folder.
 
 ## Targets and results
 
