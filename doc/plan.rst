@@ -709,11 +709,12 @@ Group core_clk pins        236 to 241 ps   194 to 198 ps   175 to 178 ps
 RTL freeze
 ==========
 
-The RTL is not frozen yet. Coverage is above the 90% bar at both levels
-(99.8% of lines and 99.7% of branches in the top's bench, 100% and 100% in
-the group's) and is checked in CI, and the group is signed off on the current
-RTL. The top is not routed, and its gate-level run fails at the first register
-access for a reason not yet found, so both may still call for RTL changes.
-The freeze is declared, with the measured outlines of both levels, once the
-top is routed and its sign-off run shows no miss that needs the RTL.
-
+The RTL is not frozen yet. Coverage is above the 90% bar at both levels (99.8%
+of lines and 99.7% of branches in the top's bench, 100% and 100% in the
+group's) and is checked in CI, and the group is signed off on the current RTL.
+The top is not routed, and its routing may still call for RTL changes. Sign-
+off's gate-level run of the top stops at the first register access, where its
+trace shows a stale net, and the project's own gate-level run of the same
+netlist passes (runs/10). The freeze is declared, with the measured outlines
+of both levels, once the top is routed and its sign-off run shows no miss that
+needs the RTL.

@@ -12,13 +12,14 @@ stops 6.6 us in, at its first register access, with ``reg: reg_ack stays high af
 000)``. The top's RTL passes the same runs, and the group's gate-level runs inside the top's RTL pass.
 The idle-power driver's own gate-level run of the same top netlist, with the groups' routed netlists
 in place of their RTL, passed the workload with 178 register accesses. A traced rebuild of sign-off's
-own gate-level bench (its command with ``--trace``, in a scratch folder) shows the first access: reg_req
-falls at 2,619 ns and at the next cfg_clk edge the netlist's register-port state machine enters its idle
-state, but its done state is left only an edge later, and the next-state input of the ``reg_ack``
-register stays high from 2,599 ns on, so reg_ack never falls. The bench drives reg_req at the cfg_clk
-edge, which the netlist samples through the cfg_clk test mux. Two simulations of the same netlist thus
-disagree, and the cause is not found: a fault in the netlist has not been ruled out, since the top's
-equivalence check needs the routed top.
+own gate-level bench (its command with ``--trace``, in a scratch folder) shows the first access:
+reg_req falls at 2,619 ns, but the output of gate ``_21522_``, written in sign-off's flattened netlist
+as ``n_so1570 = (n_so1561 & n_so966) | ~n_so1568``, holds 1 until the next cfg_clk edge at 2,629 ns
+while its three inputs give 0 (``n_so966`` is reg_req at 0, ``n_so1561`` and ``n_so1568`` at 1). The
+next state of the ``reg_ack`` register follows that stale value, so reg_ack never falls. The
+synthesized netlist has no logic loop (Yosys ``check -assert`` in synthesis), so the row stands in
+signoff/pending as a tool item, with the idle-power driver's passing gate-level run as the own check
+in its place, until sign-off's simulation of the top is tried again.
 
 The project's own checks on the top after its clock-tree and shift-hold stages (the working tree of
 318f918 with the group of runs/08, estimated wires, build/canrx/shift_hold.odb):

@@ -13,11 +13,12 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 The design is **not signed off**. `canrx_group` is signed off on its own: `signoff run
 signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08). The top
 `canrx` has its core_clk trunk and clock trees but is not routed, so it has no GDS, and its first full
-sign-off run (runs/10) failed on every check that reads the layout and on gatesim. Every open item of
-the top stands in signoff/pending. RTL freeze is not declared yet, since the top's routing and its
-gate-level failure may still call for RTL changes. Figures below come from the runs that each row
-names, on commits b56605c (group) and 318f918 (top). CI (`.ci/run`, which runs `make ci`) passed on a
-clean clone of commit 17e0b3c in 8 min 41 s with an empty HOME and build folder.
+sign-off run (runs/10) failed on every check that reads the layout, and on gatesim, where the trace of
+sign-off's own simulation shows a stale net. Every open item of the top stands in signoff/pending. RTL
+freeze is not declared yet, since the top's routing may still call for RTL changes. Figures below come
+from the runs that each row names, on commits b56605c (group) and 318f918 (top). CI (`.ci/run`, which
+runs `make ci`) passed on a clean clone of commit 17e0b3c in 8 min 41 s with an empty HOME and build
+folder.
 
 ## Targets and results
 
@@ -64,9 +65,10 @@ Open, with the top's sign-off rows in signoff/pending:
   then misses setup by 82 ps after repair, and placement draws the pair read registers and the
   groups' input buffers up to 230 um from their regional gates, where they reach 436 ps (145 ps of
   skew). Moving them into their gates' columns met the latency limit but did not route (runs/09).
-- The top's synthesized netlist fails every sign-off gate-level run at its first register access,
-  while the project's own gate-level run of the same netlist with the groups' netlists passes. The
-  cause is not found (runs/10).
+- Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
+  trace shows one gate's output held stale for a cfg_clk cycle while its inputs give the other value,
+  so the row is a tool item; the project's own gate-level run of the same netlist passes in its place
+  (runs/10).
 - In shift mode scan_clk reaches each group's can_clk pin about 200 ps before its core_clk pin, and
   flat timing of a development tree found hold at -175 ps inside the groups (runs/10).
 - The group's core_clk tree takes 185.7 ps from its pin against the plan's 160 ps share, and its root
