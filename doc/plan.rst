@@ -233,8 +233,10 @@ cells and the same wire at each level, about 386 um to the center, 116 um and
 58 um through the next two levels and 19 um to the gate, 579 um in all.
 
 The trunk's stages are SLVT inverters (INVx13), one every 100 um or less, six
-of them to the center and three more to each tap, so the clock reaches every
-gate upright. On these wires an inverter takes about half the delay of a
+of them up to and including the center node and two more to each tap, eight in
+all, so the clock reaches every gate upright. The nodes behind an even number
+of inverters (the second and fourth on the run, the center and the slots)
+carry the clock upright, and only those take branches. On these wires an inverter takes about half the delay of a
 buffer. The wrapper's AO22 root mux takes the SLVT x2 size in the layout. The
 kit allows M6 and M7 wires only at 1, 5 and 9 times the minimum width, and
 extraction gave a 0.16 um trunk wire the same 12 ohm per um as a minimum one,
@@ -257,14 +259,22 @@ RAM clock would bring ``flt_rdata`` into the group before its 80 ps hold
 budget.
 
 Placement draws the pair read registers and the groups' input buffers up to
-230 um from their gates towards the read merge at the center, and the trees
-below the gates reach the farthest of them at up to 436 ps at SS, over the 350
-ps limit. Moving each gate's registers into its column (flow/canrx/columns.tcl,
-``COLUMN_PITCH``) brought every gated branch to 316 to 346 ps, but global
-routing then did not clear its overflow, while the placed top without the move
-routed globally in three minutes. The flow therefore keeps placement's
-positions for now, and the top misses the latency and skew limits at those
-registers until placement holds them near their gates in a routable way.
+250 um from their gates' taps towards the read merge at the center. Driven
+from the taps, the trees below the gates reached the farthest of them at up to
+436 ps at SS, over the 350 ps limit. Moving each gate's registers into its
+column (flow/canrx/columns.tcl, ``COLUMN_PITCH``) brought every gated branch to
+316 to 346 ps, but global routing then did not clear its overflow. The
+registers therefore stay where placement puts them, and the clock goes to
+them: a gate's mids within 60 um of its tap (``GATE_REACH``) stay on the gate,
+and the farther ones are split into branch clusters of up to ten mids within
+60 um, each behind a copy of the gate at its center. A copy has the gate's
+enable and test enable, so it opens and closes with it; it hangs on the
+nearest upright trunk node through a pad, like a free-running branch, and the
+pads bring it to the common target of 330 ps at SS. The eight gates on the taps still drive
+the group pins and the bank clock pins, and keep the registers near them. On
+the first placement with copies, 23 copies took 1,048 of the 2,892 gated
+registers, and every branch's registers lay at 316 to 348 ps at SS on the tree
+stage's wire estimate.
 
 Latency split at SS, from the core_clk pin, as built (the clock-tree stage's
 wire estimate; the top is not routed yet):
@@ -387,6 +397,20 @@ Chains are stitched by location within one clock tree each and never cross a
 tree. The top has 20 chains: chains 0 to 2 on core_clk and chain 3 on cfg_clk
 are its own, and chains 4 to 19 pass through the groups (four each, two on
 core_clk and two on can_clk).
+
+In shift mode scan_clk reaches the core_clk registers through the root mux and
+the trunk, and the cfg_clk registers and each group's can_clk pin through
+their own muxes, about 200 to 250 ps earlier at SS. Shift mode times the
+crossings between these trees as paths of one clock: inside a group the gap
+between its two clock pins fell on every path between its can_clk and core_clk
+registers (flat hold -175 ps on a development tree), and at the top the
+bridge's hold buffers then broke its crossings' functional 1111 ps bound. The
+shift-mode stage (flow/canrx/shift_hold.tcl) therefore puts SLVT delay buffers
+in front of the scan input of each can mux and of the cfg mux, until the gap
+to the core_clk side summed over SS and FF is under 8 ps. The buffers speed up
+more than the half-wire trunk from SS to FF, so the balanced pins lie a little
+late at SS and a little early at FF. Functional mode does not pass through
+them.
 
 Floorplan
 =========

@@ -34,9 +34,10 @@ canrx.threads = THREADS=8
 # eight regional gates (ICGx5 SLVT), an inverter every 100 um or less, with minimum width and double spacing. Below each gate and on the free-running branches, pads, mids and leaves of SLVT buffers, with leaves of
 # up to 24 registers within 30 um and mids of 6 leaves within 50 um. Pads are added until each branch's registers
 # lie at 330 ps at SS on the tree's wire estimate. Clock wires are estimated at 12 ohm and 0.11 fF per um, as
-# extracted on the spaced M6 and M7 trunk. The registers behind each gate stay where placement put them: moved
-# into their gates' columns (COLUMN_PITCH=2.0) they met the latency limit, but global routing then did not clear
-# its overflow, while the placed top without the move routed globally in three minutes.
+# extracted on the spaced M6 and M7 trunk. The registers behind each gate stay where placement put them; the mids
+# more than GATE_REACH um from their gate's tap go behind copies of the gate, each hung on the trunk like a free
+# branch. Moved into their gates' columns (COLUMN_PITCH=2.0) the registers met the latency limit, but global
+# routing then did not clear its overflow.
 canrx.cts = CORNERS='SS FF' SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3' \
   TRUNK_ROOT_MUX=AO22x2_ASAP7_75t_SL TRUNK_BUFFER=INVx13_ASAP7_75t_SL TRUNK_SEGMENT=100 TRUNK_WEST_OFFSET=10 \
   TRUNK_PAIR_DEPTH=6 TRUNK_RULE='0.032 0.064' REGIONAL_GATE=ICGx5_ASAP7_75t_SL CLOCK_WIRE_RC='0.0121 0.11' \
@@ -46,20 +47,27 @@ canrx.cts = CORNERS='SS FF' SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3' \
   CLOCK_TARGET_PS=330 CLOCK_PAD_PS=20 CLOCK_TRIM_PS=15 \
   CLOCK_BRANCH_LADDER='BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
   CLOCK_LEAF_LADDER='BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
-  COLUMN_PITCH= SETUP_MARGIN=30 HOLD_MARGIN=8 REPAIR_MAX_WIRE=120 HOLD_SHIFT_INPUTS= $(canrx.threads)
+  GATE_REACH=60 COLUMN_PITCH= SETUP_MARGIN=30 HOLD_MARGIN=8 REPAIR_MAX_WIRE=120 HOLD_SHIFT_INPUTS= $(canrx.threads)
 canrx.cts.sources = flow/canrx/columns.tcl flow/canrx/trunk.tcl flow/canrx/clock_report.tcl
 
-# Hold of the shift mode before routing
-canrx.shift_hold = CORNERS='SS FF' HOLD_MARGIN=8 $(canrx.threads)
+# Hold of the shift mode before routing, after the scan clock is balanced at the groups' can_clk pins by SLVT
+# buffers in front of the can muxes, to a sum of the SS and FF gaps under SCAN_BALANCE_PS
+canrx.shift_hold = CORNERS='SS FF' HOLD_MARGIN=8 SCAN_DELAY_BUFFER=BUFx2_ASAP7_75t_SL SCAN_BALANCE_PS=8 \
+  $(canrx.threads)
+canrx.shift_hold.sources = flow/canrx/clock_report.tcl
 
 # Routing
 # Clock nets above the leaves take M4 to M7, as in the floorplan. The global router keeps the full track capacity:
 # with a quarter of it held back it had not cleared its overflow after 14 extra iterations (20 minutes), where an
 # analysis route with the full capacity left an overflow of 132 after ten.
+# Detailed routing starts from a global route within 30 ps of setup and hold. The global route's wire estimate
+# takes the layers' own 0.15 to 0.18 fF per um for the spaced clock nets too, where extraction gave the trunk
+# 0.10, so it puts the top's registers about 140 ps later than the tree stage does (mean 470 against 331 ps at
+# SS) and with wider skew; the misses left at that floor go to the hold and setup passes on the extracted route.
 canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL'
 canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
-  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-5 HOLD_SHIFT_INPUTS= $(canrx.fill) $(canrx.threads)
+  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= $(canrx.fill) $(canrx.threads)
 
 # Hold on the extracted route, functional mode then shift mode
 canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=6 HOLD_SHIFT_INPUTS= $(canrx.fill) \

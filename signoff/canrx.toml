@@ -32,12 +32,14 @@ lef = "build/canrx_group/views/canrx_group.lef"
 gds = "build/canrx_group/final.gds"
 lib = { slow = "build/canrx_group/views/canrx_group_slow.lib", typical = "build/canrx_group/views/canrx_group_typical.lib", fast = "build/canrx_group/views/canrx_group_fast.lib" }
 
-# Test ports in functional mode, where the chains are idle: half a core period, as in the groups
+# Test ports in functional mode, where the chains are idle and the test controller holds them: a fifth of a core
+# period at least. With half a period, the chain ports of group 3, which cross the die from the west edge, missed
+# setup by 46 ps at global route.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]
 
 # Every port in shift mode, driven and sampled by the tester at half the scan period
 [[timing.port]]

@@ -120,6 +120,28 @@ if {$::env(COLUMN_PITCH) ne ""} {
 # core_clk trunk
 source flow/canrx/trunk.tcl
 
+# A branch hung on the nearest trunk node through one pad buffer halfway to it. With an inverter trunk only the
+# nodes behind an even number of stages carry the clock upright. Returns the pad.
+proc hang_on_trunk {name branch} {
+  lassign $branch x y input
+  set inverting [string match INV* $::env(TRUNK_BUFFER)]
+  set nearest ""
+  set best 1e9
+  foreach node $::trunk_nodes {
+    if {$inverting && [lindex $node 3] % 2} continue
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $node
+    }
+  }
+  lassign $nearest node_x node_y node_net
+  set pad [drive_loads $name $::pad_master [list $branch] \
+    [list [expr {($x + $node_x) / 2}] [expr {($y + $node_y) / 2}]]]
+  [lindex $pad 2] connect $node_net
+  return [[lindex $pad 2] getInst]
+}
+
 # Trees under the regional gates
 # A group gate drives its group's core_clk pin and one pad buffer, which feeds the mid buffers of the top's own
 # sinks behind the gate. The filter RAM's clock pin is a leaf sink like any register, so the RAM's data reach the
@@ -127,7 +149,15 @@ source flow/canrx/trunk.tcl
 # the clock pins of its two banks (25 fF each), which then lead the bank input registers by about 60 ps at SS. That
 # covers the 50 ps hold of the fakeram inputs, which took 649 hold buffers at the 1,112 bank inputs with the banks
 # on the register leaves.
+# Placement puts a gate's registers where their data pull them, and the crossbar's input buffers and pair read
+# registers lie up to 250 um from their gate's tap, towards the read merge at the center. Driven from the tap,
+# they came 100 ps after the rest (top registers 291 to 436 ps at SS), and moving them to their gates' columns
+# left a placement that did not route. So the mids within GATE_REACH um of the tap stay on the gate, and the
+# farther ones are split into branch clusters, each behind a copy of the gate (same enable and test enable) at
+# its center, which hangs on the nearest upright trunk node through a pad like a free-running branch. The pads
+# then bring every copy to the same target as the rest.
 set hooks {}
+set gate_copies {}
 foreach kind {group pair} {
   for {set p 0} {$p < 4} {incr p} {
     set gate [dict get $regional_gates $kind $p]
@@ -150,10 +180,42 @@ foreach kind {group pair} {
     set leaves [cluster clock_leaf_${kind}_$p $leaf_master $loads $leaf_sinks $leaf_span]
     set mids [cluster clock_mid_${kind}_$p $mid_master $leaves $mid_sinks $mid_span]
     lassign [$gate getLocation] x y
-    set pad [drive_loads clock_pad_${kind}_${p}_1 $pad_master $mids \
-      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    [lindex $pad 2] connect $gated
-    dict set hooks ${kind}_$p [list [[lindex $pad 2] getInst]]
+    set gate_x [ord::dbu_to_microns $x]
+    set gate_y [ord::dbu_to_microns $y]
+    set near {}
+    set far {}
+    foreach mid $mids {
+      if {abs([lindex $mid 0] - $gate_x) + abs([lindex $mid 1] - $gate_y) <= $::env(GATE_REACH)} {
+        lappend near $mid
+      } else {
+        lappend far $mid
+      }
+    }
+    if {[llength $near]} {
+      set pad [drive_loads clock_pad_${kind}_${p}_1 $pad_master $near [list $gate_x $gate_y]]
+      [lindex $pad 2] connect $gated
+      dict set hooks ${kind}_$p [list [[lindex $pad 2] getInst]]
+    }
+    set index 0
+    foreach branch [expr {[llength $far] ? [split_by_place $far $branch_sinks $branch_span] : {}}] {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy[incr index]]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gate getName]_copy${index}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach mid $branch {
+        [lindex $mid 2] connect $net
+      }
+      lassign [center_of $branch] x y
+      place_at $copy $x $y
+      dict lappend gate_copies $kind $copy
+      dict set hooks ${kind}_${p}_copy$index [list [hang_on_trunk clock_pad_${kind}_${p}_copy${index}_1 \
+        [list $x $y [$copy findITerm CLK]]]]
+    }
+    puts [format "Regional gate %s %d: %d mids on the gate, %d behind %d copies" $kind $p [llength $near] \
+      [llength $far] $index]
   }
 }
 
@@ -175,25 +237,10 @@ foreach term $free_loads {
 set leaves [cluster clock_leaf_free $leaf_master $free_registers $leaf_sinks $leaf_span]
 set mids [cluster clock_mid_free $mid_master $leaves $mid_sinks $mid_span]
 set branches [cluster clock_branch_free $branch_master [concat $mids $local_gates] $branch_sinks $branch_span]
-set inverting [string match INV* $::env(TRUNK_BUFFER)]
 set count 0
 foreach branch $branches {
-  lassign $branch x y input
-  set nearest ""
-  set best 1e9
-  foreach node $trunk_nodes {
-    if {$inverting && [lindex $node 3] % 2} continue
-    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $node
-    }
-  }
-  lassign $nearest node_x node_y node_net
-  set pad [drive_loads clock_pad_free_[incr count]_1 $pad_master [list $branch] \
-    [list [expr {($x + $node_x) / 2}] [expr {($y + $node_y) / 2}]]]
-  [lindex $pad 2] connect $node_net
-  dict set hooks free_$count [list [[lindex $pad 2] getInst]]
+  incr count
+  dict set hooks free_$count [list [hang_on_trunk clock_pad_free_${count}_1 $branch]]
 }
 puts [format "Clock tree of core_clk: %d free registers, %d local gates, %d free branches, 8 regional gates" \
   [llength $free_registers] [llength $local_gates] [llength $branches]]
@@ -449,6 +496,10 @@ foreach net [$block getNets] {
 foreach kind {group pair} {
   dict for {p gate} [dict get $regional_gates $kind] {
     [[$gate findITerm GCLK] getNet] setNonDefaultRule $trunk_rule
+    incr spaced
+  }
+  foreach copy [expr {[dict exists $gate_copies $kind] ? [dict get $gate_copies $kind] : {}}] {
+    [[$copy findITerm GCLK] getNet] setNonDefaultRule $trunk_rule
     incr spaced
   }
 }
