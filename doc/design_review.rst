@@ -320,3 +320,101 @@ run, the row says so.
      - test=reset_min (a core reset at every offset of a register write,
        checking that ``reg_ack`` comes and that ``SCRATCH`` holds the old or
        the new value)
+
+Gate copies and scan clock balance
+==================================
+
+Two changes to the clocking were reviewed against the requirements and the
+changed plan before the routed top was signed off: copies of the regional
+gates for the registers that placement puts far from their taps, and delay
+buffers at the scan inputs of the can and cfg muxes in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The copies' clock pins run while every gate is shut
+     - Each copy's pads, trunk branch and clock pin switch at 900 MHz with
+       the gates closed, about 5 uW each at TT, where the gated tree of the
+       far registers did not switch before. Twenty copies could take the
+       whole clock-gate share of the idle budget.
+     - High
+     - The idle-power check counts the copies with the free-running branches
+       of core_clk.
+     - Idle power of the routed top (open until that run)
+   * - Copy figures missing
+     - The plan gave no count of copies, no target and no latency for them.
+     - Medium
+     - The plan gives the count, the registers behind copies, the target of
+       330 ps at SS and the branches' range on the tree estimate.
+     - Clock-tree stage of the top
+   * - The eight taps within 40 ps no longer bound every gate
+     - A copy takes its clock from another trunk node through pads, and
+       nothing bounded its arrival.
+     - Medium
+     - A copy is not a tap. Its registers are top registers and fall under
+       the 350 ps insertion and 80 ps skew limits, which the clock check of
+       the top measures at every corner.
+     - make top-clocks on the routed top
+   * - Enable timing at the copies not derived
+     - The enable budget assumed a gate beside its enable registers and a
+       capture near 225 ps. Copies sit up to 250 um away.
+     - Medium
+     - Each copy's enable is timed as a clock-gating setup and hold check at
+       its own clock pin in every mode, like the gates on the taps.
+     - Setup and hold of the top's sign-off run
+   * - Copies load the trunk unevenly
+     - Pads of copies hang on trunk nodes, so the tap spread measured before
+       the copies no longer held, and the plan counted nine inverters.
+     - Medium
+     - The taps are measured with every branch attached. The trunk has eight
+       inverters, and only nodes behind an even number take branches.
+     - Clock-tree and finishing stages of the top
+   * - Equivalence with the copies
+     - The copies exist only after layout, so registers move onto gates that
+       the synthesized netlist does not have.
+     - Medium
+     - Sign-off's equivalence proves the clock gates from their cell models,
+       as it did for the group, whose gates are copied per leaf cluster.
+     - Equivalence in the top's sign-off run
+   * - The scan balance sums the corners
+     - A sum of the SS and FF gaps under 8 ps leaves the can_clk pins about 25
+       ps late at SS and 25 ps early at FF, since the buffer chain speeds up
+       more than the half-wire trunk.
+     - Medium
+     - The gap of each corner is reported, and flat timing of the top with
+       the groups measures shift-mode hold inside the groups.
+     - Shift-mode stage of the top, flat timing
+   * - Why shift mode times the crossings
+     - A crossing ends at a D pin, which the scan flop ignores while
+       ``scan_en`` is high.
+     - Low
+     - The plan says that sign-off times D-pin hold in shift mode, since the
+       cell library puts no scan-enable condition on it, and that the delay
+       buffers avoid an exception.
+     - None
+   * - Mode of the insertion limits
+     - In shift mode the can and cfg trees lie 350 ps and more after scan_clk
+       by design.
+     - Low
+     - Insertion and skew limits apply in functional mode, from each clock's
+       own pin.
+     - None
+   * - Delay buffers not counted
+     - The plan gave no count of the delay buffers.
+     - Low
+     - The plan gives the count. scan_clk is held low in functional mode, so
+       they do not switch there.
+     - Shift-mode stage of the top
+   * - The plan's text counts eight gates
+     - The regional gates section, the gate control's role and the trunk's
+       power row name eight gate clock pins only.
+     - Low
+     - The regional gates section says that a copy is a copy of one logical
+       gate and opens with it.
+     - None

@@ -285,9 +285,9 @@ Segment                                Budget    Built
 Pin to each of the eight taps          225 ps    213 to 219 ps, spread 5.5 ps
 Regional gate, clock pin to gated      30 ps     22 to 24 ps (ICGx5 SLVT)
 clock
-Tap to a free-running top flop or      115 ps    Top registers at 309 to 434 ps
-top flop behind a gate                           (1st to 99th percentile),
-                                                 median 338 ps
+Tap to a free-running top flop or      115 ps    Top registers at 280 to 396 ps,
+top flop behind a gate                           mean 330 ps, with gate copies
+                                                 (runs/11)
 Pair gate to the bank clock pins                 275 to 282 ps, about 60 ps
                                                  before the bank registers
 Group gate to the group's clock pin    30 ps     236 to 241 ps at the pins
@@ -309,6 +309,9 @@ Regional gates
 Eight regional gates sit on the trunk taps, one for each group and one for
 each pair of message banks. Each is an ICG whose test enable is ``scan_en``,
 and each enable is computed in ``canrx_gate_ctrl`` on the free-running clock.
+The copies of a gate for its far registers (section Core clock trunk) share
+its enable and test enable and open with it, so each gate below is one logical
+gate however many cells carry it.
 
 ==============  =========================================================
 Gate            Opens while
@@ -404,13 +407,20 @@ their own muxes, about 200 to 250 ps earlier at SS. Shift mode times the
 crossings between these trees as paths of one clock: inside a group the gap
 between its two clock pins fell on every path between its can_clk and core_clk
 registers (flat hold -175 ps on a development tree), and at the top the
-bridge's hold buffers then broke its crossings' functional 1111 ps bound. The
+bridge's hold buffers then broke its crossings' functional 1111 ps bound. Sign-off times D-pin hold in shift mode, since the
+cell library puts no scan-enable condition on it, and the flow repairs it
+rather than excluding it. The
 shift-mode stage (flow/canrx/shift_hold.tcl) therefore puts SLVT delay buffers
 in front of the scan input of each can mux and of the cfg mux, until the gap
 to the core_clk side summed over SS and FF is under 8 ps. The buffers speed up
 more than the half-wire trunk from SS to FF, so the balanced pins lie a little
-late at SS and a little early at FF. Functional mode does not pass through
-them.
+late at SS and a little early at FF. On the placement estimate of the build
+of commit 8600338 they took 37 buffers at the can muxes and 23 at the cfg mux, and
+left the can_clk pins 17 to 28 ps
+late at SS and 7 to 25 ps early at FF, and the cfg_clk registers' mean 31 ps
+late at SS and 28 ps early at FF. scan_clk is held low in functional mode, so
+the buffers do not switch there. The insertion and skew limits apply in
+functional mode, from each clock's own pin.
 
 Floorplan
 =========

@@ -19,8 +19,12 @@ Run   Tree                          Level                  Stage         WNS (ps
 08    143433d                       canrx_group            sign-off      +9.4       0         +12.0 (FF) 0         0      4,437        08
 09    feba60b, working tree         canrx                  clock trees   -1.8       -1.8      +4.2 (FF)  see 09    n/a    n/a          09
 10    318f918                       canrx                  sign-off      n/a        n/a       n/a        n/a       n/a    n/a          10
+11    8600338                       canrx                  global route  -4.5       -4.5      +3.7 (FF)  0         n/a    n/a          11
+11    8600338                       canrx                  detailed      n/a        n/a       n/a        0         3,091  n/a          11
+11    8600338, clean clone          canrx_group            sign-off      +9.4       0         +12.0 (FF) 0         0      4,437        11
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
 Run 08 is the group's signed-off layout (SIGNOFF PASS); run 10 is the top's first full sign-off run,
-made before the top was routed.
+made before the top was routed. Run 11's detailed route was stopped after 12 passes, with the router's
+violation count at that point.

@@ -11,14 +11,17 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 ![Group after routing](runs/canrx_group_route.png)
 
 The design is **not signed off**. `canrx_group` is signed off on its own: `signoff run
-signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08). The top
-`canrx` has its core_clk trunk and clock trees but is not routed, so it has no GDS, and its first full
-sign-off run (runs/10) failed on every check that reads the layout, and on gatesim, where the trace of
-sign-off's own simulation shows a stale net. Every open item of the top stands in signoff/pending. RTL
-freeze is not declared yet, since the top's routing may still call for RTL changes. Figures below come
-from the runs that each row names, on commits b56605c (group) and 318f918 (top). CI (`.ci/run`, which
-runs `make ci`) passed on a clean clone of commit 17e0b3c in 8 min 41 s with an empty HOME and build
-folder.
+signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08), and again with the
+same figures in a clean clone of commit 8600338, where `make signoff` rebuilt the group from an empty build
+folder (runs/11). The top `canrx` has its core_clk trunk, copies of its regional gates for the registers
+that placement puts far from the taps, its other clock trees and a balanced scan clock, and its global
+route with repair meets the gate to detailed routing (setup -4.5 ps at SS, hold +3.7 ps at FF). Its
+detailed routing did not converge in the time at hand (3,091 violations after 12 passes and two hours,
+runs/11), so the top has no routed database and no GDS, its sign-off rows that read the layout stay open
+in signoff/pending, and the clean `make signoff` was stopped there. RTL freeze is not declared. Figures
+below come from the runs that each row names, on commits 143433d and 8600338 (group) and 318f918 and
+8600338 (top). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit 17e0b3c in 8 min 41 s
+with an empty HOME and build folder.
 
 ## Targets and results
 
@@ -38,11 +41,11 @@ folder.
 | Group idle power against full load | 15 % | 1.77 % (0.075 of 4.26 mW) | runs/08 |
 | SLVT share of cells | 25 % | 2.41 % group routed, 2.81 % top after the tree | runs/08, runs/10 |
 | core_clk trunk taps matched, SS / TT / FF | 40 ps | 5.5 / 4.6 / 4.3 ps, wire estimate | runs/09 |
-| core_clk insertion at top flops and SRAM pins, SS | 350 ps | top flops 291 to 436 ps, SRAM pins 275 to 349 ps, wire estimate | runs/09 |
-| core_clk skew within the top, SS | 80 ps | 145 ps, wire estimate | runs/09 |
+| core_clk insertion at top flops and SRAM pins, SS | 350 ps | top flops 280 to 396 ps (those behind gates and gate copies 316 to 348 ps), SRAM pins 281 to 350 ps, tree stage's wire estimate | runs/11 |
+| core_clk skew within the top, SS | 80 ps | 116 ps, tree stage's wire estimate, not measured on a routed top | runs/11 |
 | core_clk insertion at group flops, SS | 600 ps | about 375 to 431 ps, estimate | runs/09 |
 | Top and group port registers, SS | 100 ps | not measured on a routed top | |
-| Top setup / hold, routed | 0 ps | not routed; -82 ps setup after repair at global route | runs/09 |
+| Top setup / hold, routed | 0 ps | not routed; -4.5 ps setup at SS and +3.7 ps hold at FF after repair at global route | runs/11 |
 | Top idle power against full load | 15 % | 12.85 % trial on estimated wires, not a sign-off figure | runs/10 |
 | Top static IR drop | 2.0 % | not measured | |
 
@@ -61,16 +64,20 @@ and `make handoff` gathers each level's GDS, LEF, Liberty, netlist, SPEF and con
 
 Open, with the top's sign-off rows in signoff/pending:
 
-- The top is not routed. Global routing clears its overflow only at the full track capacity and
-  then misses setup by 82 ps after repair, and placement draws the pair read registers and the
-  groups' input buffers up to 230 um from their regional gates, where they reach 436 ps (145 ps of
-  skew). Moving them into their gates' columns met the latency limit but did not route (runs/09).
+- The top is not routed. With the gate copies, global routing clears its overflow at the full track
+  capacity and repair meets the gate to detailed routing, but detailed routing falls from 34,717
+  violations to 3,091 only after 12 passes (two hours), against 6 passes to 0 in the group. The
+  congestion report puts every hot tile in the channel between the SRAM band and the groups, where all
+  east-west wiring runs; keeping the placer's logic out of the channel did not change the router's
+  course (runs/11).
 - Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
   trace shows one gate's output held stale for a cfg_clk cycle while its inputs give the other value,
   so the row is a tool item; the project's own gate-level run of the same netlist passes in its place
-  (runs/10).
-- In shift mode scan_clk reaches each group's can_clk pin about 200 ps before its core_clk pin, and
-  flat timing of a development tree found hold at -175 ps inside the groups (runs/10).
+  (runs/10). A retry with signoff 1.6d stopped the same way (runs/11).
+- In shift mode scan_clk reached each group's can_clk pin about 200 ps before its core_clk pin. Delay
+  buffers at the can and cfg muxes now leave 17 to 28 ps late at SS and 7 to 25 ps early at FF on the
+  placement estimate; flat timing of the routed top is still to measure what that leaves inside the
+  groups (runs/11).
 - The group's core_clk tree takes 185.7 ps from its pin against the plan's 160 ps share, and its root
   net's loads see 74.5 ps of slew at TT. `make group-clocks` fails on both (runs/08).
 - The group's gate stays open through whole frames, 84 % of the full-load window, and 747 of the top's
