@@ -84,8 +84,34 @@ without the blockage::
 
   33780, 14667, 14742
 
-so the placed cells in the channel were not what held the router back. The run was stopped in its fourth pass
+so the placed cells in the channel were not what held the router back (see below for where the
+violations lie). The run was stopped in its fourth pass
 and the blockage was taken out again; the flow stays as committed in 8600338.
+
+Where the router's violations lie
+---------------------------------
+
+A detailed route of the same global route database in a session of its own, with a report after each pass
+(``-drc_report_iter_step 1``, three passes, eight threads), came to 35,252, 14,847 and 14,128 violations,
+the course of the flow's run. The report after the third pass places them::
+
+  Region (um)                                 Violations
+  SRAM band, y 13 to 97, x 200 to 350         4,600
+  south strip, y under 13, x 200 to 350       4,554
+  channel, y 97 to 106, x 200 to 350          3,018
+  SRAM band elsewhere                         1,093
+  channel elsewhere                             859
+  north strip                                     4
+
+  Lef58EolKeepOut 5,982, Short 3,739, Metal Spacing 1,805, Lef58SpacingEndOfLine 1,393,
+  Lef58CutSpacingTable 827, Recheck 230, Cut Short 152 (mostly M2 to M4 and V3)
+
+86 % of them lie in the middle 150 um of the 547 um die, from the south edge to the groups, where placement
+gathers the read merge, the AXI4 slave, the pair read registers and the crossbar's arbitration (the placement
+picture runs/canrx_place.png shows the same cluster), and where the 378 AXI4 and interrupt pins sit within 74.5 um of
+the south edge. They are local: end-of-line, short and spacing errors on M2 to M4 among cells and pins, not
+the long east-west wiring of the channel. The next placement has to spread that logic, by a lower density
+or padding in the middle columns and a wider span for the AXI4 pins, before detailed routing is tried again.
 
 Clean clone of 8600338
 ----------------------

@@ -20,7 +20,7 @@ detailed routing did not converge in the time at hand (3,091 violations after 12
 runs/11), so the top has no routed database and no GDS, its sign-off rows that read the layout stay open
 in signoff/pending, and the clean `make signoff` was stopped there. RTL freeze is not declared. Figures
 below come from the runs that each row names, on commits 143433d and 8600338 (group) and 318f918 and
-8600338 (top). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit 17e0b3c in 8 min 41 s
+8600338 (top). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit dc9fddb in 9 min 23 s
 with an empty HOME and build folder.
 
 ## Targets and results
@@ -67,9 +67,11 @@ Open, with the top's sign-off rows in signoff/pending:
 - The top is not routed. With the gate copies, global routing clears its overflow at the full track
   capacity and repair meets the gate to detailed routing, but detailed routing falls from 34,717
   violations to 3,091 only after 12 passes (two hours), against 6 passes to 0 in the group. The
-  congestion report puts every hot tile in the channel between the SRAM band and the groups, where all
-  east-west wiring runs; keeping the placer's logic out of the channel did not change the router's
-  course (runs/11).
+  global route's hot tiles lie in the channel between the SRAM band and the groups, but keeping the
+  placer's logic out of the channel did not change the router's course. 86 % of the router's
+  violations lie in the middle 150 um of the die, where placement gathers the read merge, the AXI4
+  slave and the crossbar's arbitration beside the 378 AXI4 pins, as end-of-line, short and spacing
+  errors on M2 to M4; the next placement has to spread that logic (runs/11).
 - Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
   trace shows one gate's output held stale for a cfg_clk cycle while its inputs give the other value,
   so the row is a tool item; the project's own gate-level run of the same netlist passes in its place
