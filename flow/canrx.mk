@@ -22,8 +22,11 @@ canrx.pdn =
 canrx.scan =
 
 # Placement
-# Chains 0 to 2 on the core_clk tree, 3 on the cfg_clk tree
-canrx.place = PLACE_DENSITY=0.60 PLACE_MAX_WIRE=120 PLACE_SLEW_MARGIN=10 PLACE_SETUP_MARGIN=30 \
+# Chains 0 to 2 on the core_clk tree, 3 on the cfg_clk tree. The top's cells take about a tenth of the free
+# area, but at a density of 0.60 the middle 150 um of the die packed so tight that 86 % of the router's
+# violations lay there, and detailed routing had not converged after 12 passes. At 0.45, with the AXI4 pins
+# over the middle 40 % of the south edge, the router was at 3,195 violations after four passes against 7,029.
+canrx.place = PLACE_DENSITY=0.45 PLACE_MAX_WIRE=120 PLACE_SLEW_MARGIN=10 PLACE_SETUP_MARGIN=30 \
   SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3'
 
 # Every layout stage of the top runs on eight threads.

@@ -113,6 +113,27 @@ the south edge. They are local: end-of-line, short and spacing errors on M2 to M
 the long east-west wiring of the channel. The next placement has to spread that logic, by a lower density
 or padding in the middle columns and a wider span for the AXI4 pins, before detailed routing is tried again.
 
+Spreading the middle of the die
+-------------------------------
+
+The next build lowered the top's placement density from 0.60 to 0.45 and spread the AXI4 and interrupt pins
+from the middle fifth of the south edge (40 to 60 % of its width) to the middle 40 % (30 to 70 %). It ran
+from 20:40 in a working tree with the route stage's floor opened to -200 ps, so that detailed routing would
+start whatever the global route gave. The tree stage came out at setup +31.2 ps at SS and hold -8.5 ps at FF,
+and repair at global route reached setup -2.4 ps at SS and hold +7.0 ps at FF, inside the committed floor of
+-30 ps::
+
+  repaired slow: wns -2.4 ps, tns -7.7 ps, hold 24.8 ps
+  repaired fast: wns 211.5 ps, tns 0.0 ps, hold 7.0 ps
+
+Detailed routing passes came out at, against the build of 8600338 above::
+
+  density 0.45, pins 30 to 70 %:   28884, 9874, 9160, 3195
+  density 0.60, pins 40 to 60 %:   34717, 14630, 14796, 7029
+
+with passes of about 4 to 8 minutes. The settings of that build are committed; the route had not finished
+when the record was written.
+
 Clean clone of 8600338
 ----------------------
 

@@ -158,7 +158,8 @@ set_io_pin_constraint -region left:6-40 -pin_names [port_names {core_rst_n scan_
 set_io_pin_constraint -region left:50-140 -pin_names [port_names {cfg_clk cfg_rst_n reg_*}]
 
 # Host AXI4 and interrupts centered on the south edge, under the slave and the register block
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {0.40 * $die_width}] [expr {0.60 * $die_width}]] \
+# Over a fifth of the edge, the 378 pins and the logic behind them made the densest routing of the die.
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {0.30 * $die_width}] [expr {0.70 * $die_width}]] \
   -pin_names [port_names {axi_* irq*}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

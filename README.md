@@ -71,7 +71,9 @@ Open, with the top's sign-off rows in signoff/pending:
   placer's logic out of the channel did not change the router's course. 86 % of the router's
   violations lie in the middle 150 um of the die, where placement gathers the read merge, the AXI4
   slave and the crossbar's arbitration beside the 378 AXI4 pins, as end-of-line, short and spacing
-  errors on M2 to M4; the next placement has to spread that logic (runs/11).
+  errors on M2 to M4. A placement density of 0.45 in place of 0.60 and the AXI4 pins over twice the
+  span brought the router to 3,195 violations after four passes, against 7,029, and are now the flow's
+  settings; that route had not finished when this was written (runs/11).
 - Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
   trace shows one gate's output held stale for a cfg_clk cycle while its inputs give the other value,
   so the row is a tool item; the project's own gate-level run of the same netlist passes in its place
