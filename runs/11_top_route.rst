@@ -20,8 +20,9 @@ stage then put 23 copies over 1,048 of the 2,892 gated registers, and every gate
 
 The core_clk range counts the group pins (243 to 254 ps) and the SRAM clock pins (281 to 350 ps) with the
 top's registers. The top's 4,724 registers alone lay at 280.3 to 395.9 ps at SS (mean 329.5 ps, skew 115.6
-ps) and at 194.1 to 282.5 ps at FF, in a session of its own on the tree stage's database and wire estimate;
-in the stage's own figures after padding, the latest were a free-running branch of 33 registers at 306 to 389 ps.
+ps) and at 194.1 to 282.5 ps at FF, in a session of its own on the tree stage's database and wire estimate.
+In the stage's own figures after padding, the latest were a free-running branch of 33 registers at 306 to
+389 ps.
 The old tree's global route had put 235 ps of wire delay on the pad net of pair 3, which drove mids over 240
 um; with the copies no clock net of a gate spans more than its branch.
 
@@ -108,10 +109,10 @@ the course of the flow's run. The report after the third pass places them::
 
 86 % of them lie in the middle 150 um of the 547 um die, from the south edge to the groups, where placement
 gathers the read merge, the AXI4 slave, the pair read registers and the crossbar's arbitration (the placement
-picture runs/canrx_place.png shows the same cluster), and where the 378 AXI4 and interrupt pins sit within 74.5 um of
-the south edge. They are local: end-of-line, short and spacing errors on M2 to M4 among cells and pins, not
-the long east-west wiring of the channel. The next placement has to spread that logic, by a lower density
-or padding in the middle columns and a wider span for the AXI4 pins, before detailed routing is tried again.
+picture runs/canrx_place.png shows the same cluster), and where the 378 AXI4 and interrupt pins sit within
+74.5 um of the south edge. They are local: end-of-line, short and spacing errors on M2 to M4 among cells and
+pins, not the long east-west wiring of the channel. The next placement had to spread that logic, by a lower
+density or padding in the middle columns and a wider span for the AXI4 pins.
 
 Spreading the middle of the die
 -------------------------------
@@ -128,11 +129,13 @@ and repair at global route reached setup -2.4 ps at SS and hold +7.0 ps at FF, i
 
 Detailed routing passes came out at, against the build of 8600338 above::
 
-  density 0.45, pins 30 to 70 %:   28884, 9874, 9160, 3195
-  density 0.60, pins 40 to 60 %:   34717, 14630, 14796, 7029
+  density 0.45, pins 30 to 70 %:   28884, 9874, 9160, 3195, 2342, 2121, 1993, 1927, 1845
+  density 0.60, pins 40 to 60 %:   34717, 14630, 14796, 7029, 5847, 5330, 4939, 4684, 4475
 
-with passes of about 4 to 8 minutes. The settings of that build are committed; the route had not finished
-when the record was written.
+with passes of about 4 to 8 minutes. The new settings halve the count at every pass from the fourth on, but
+the tail again falls by only about 4 % a pass, so the run was stopped after nine passes at 22:00 to land the
+session. Its settings are committed; the placement still needs spreading before the top routes clean, and
+the violations of the new tail have not been located.
 
 Clean clone of 8600338
 ----------------------

@@ -16,11 +16,12 @@ same figures in a clean clone of commit 8600338, where `make signoff` rebuilt th
 folder (runs/11). The top `canrx` has its core_clk trunk, copies of its regional gates for the registers
 that placement puts far from the taps, its other clock trees and a balanced scan clock, and its global
 route with repair meets the gate to detailed routing (setup -4.5 ps at SS, hold +3.7 ps at FF). Its
-detailed routing did not converge in the time at hand (3,091 violations after 12 passes and two hours,
-runs/11), so the top has no routed database and no GDS, its sign-off rows that read the layout stay open
-in signoff/pending, and the clean `make signoff` was stopped there. RTL freeze is not declared. Figures
-below come from the runs that each row names, on commits 143433d and 8600338 (group) and 318f918 and
-8600338 (top). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit dc9fddb in 9 min 23 s
+detailed routing did not converge in the time at hand (3,091 violations after 12 passes and two hours, and
+1,845 after nine passes with the placement spread), so the top has no routed database and no GDS, its
+sign-off rows that read the layout stay open in signoff/pending, and the clean `make signoff` was stopped
+there (runs/11). RTL freeze is not declared. Figures below come from the runs that each row names, on
+commits 143433d and 8600338 (group) and 318f918, 8600338 and 2a404e6's settings (top). CI (`.ci/run`, which
+runs `make ci`) passed on a clean clone of commit 2a404e6 in 10 min 48 s
 with an empty HOME and build folder.
 
 ## Targets and results
@@ -72,8 +73,8 @@ Open, with the top's sign-off rows in signoff/pending:
   violations lie in the middle 150 um of the die, where placement gathers the read merge, the AXI4
   slave and the crossbar's arbitration beside the 378 AXI4 pins, as end-of-line, short and spacing
   errors on M2 to M4. A placement density of 0.45 in place of 0.60 and the AXI4 pins over twice the
-  span brought the router to 3,195 violations after four passes, against 7,029, and are now the flow's
-  settings; that route had not finished when this was written (runs/11).
+  span halved the router's count at every pass from the fourth on (1,845 after nine, against 4,475) and
+  are now the flow's settings, but the tail still falls only about 4 % a pass (runs/11).
 - Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
   trace shows one gate's output held stale for a cfg_clk cycle while its inputs give the other value,
   so the row is a tool item; the project's own gate-level run of the same netlist passes in its place
