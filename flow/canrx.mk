@@ -69,12 +69,14 @@ canrx.shift_hold.sources = flow/canrx/clock_report.tcl
 # SS) and with wider skew; the misses left at that floor go to the hold and setup passes on the extracted route.
 canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL'
+# The detailed route stops after 20 passes (about 1 h 45 min at the tail's 4 to 5 minutes a pass) and the top goes
+# on with the violations that are left (flow/canrx/route.tcl); the ECO passes' routes stop after 4.
 canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
-  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= $(canrx.fill) $(canrx.threads)
+  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 $(canrx.fill) $(canrx.threads)
 
 # Hold on the extracted route, functional mode then shift mode
-canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=6 HOLD_SHIFT_INPUTS= $(canrx.fill) \
-  $(canrx.threads)
+canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=6 HOLD_SHIFT_INPUTS= ECO_ROUTE_PASSES=4 \
+  $(canrx.fill) $(canrx.threads)
 canrx.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx.eco)
 canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=final $(canrx.eco)
 

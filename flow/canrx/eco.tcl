@@ -1,0 +1,139 @@
+# Hold of one mode on the extracted wires of the routed top, repaired as an ECO where short, and in the last pass
+# the final database, DEF and netlist
+# This is the shared flow/eco.tcl but for its detailed route, which takes at most ECO_ROUTE_PASSES passes and
+# leaves the violations that remain in the database, counted in the log and in the pass's report, as the top's
+# route stage does (flow/canrx/route.tcl).
+set start $::env(ECO_FROM).odb
+source flow/load_corners.tcl
+set mode $::env(MODE)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Parasitics and constraints, in the order that sign-off reads them
+foreach corner $corners {
+  read_spef -corner $corner $out/$::env(ECO_FROM).spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/${level}_$mode.sdc
+if {$mode eq "func"} {
+  shift_hold_budgets
+}
+report_corner_slack "routed $mode"
+
+# Setup and hold repair
+# The global-route estimate put the core inputs' hold about 5 ps better than extraction, and in shift mode the
+# scan clocks on both trees time the crossings between them for hold. Sign-off's own extraction read setup 2 ps
+# and hold 8 ps worse than this one on the group, so the functional pass also repairs setup where it is short of
+# its margin. Where either is short, fill comes out, cells are resized and hold buffers go in, the nets of new,
+# resized and moved cells lose their wires, and those nets are routed again.
+set worst_hold 1.0
+foreach corner $corners {
+  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+}
+set worst_setup [sta::worst_slack_scene [sta::find_scene [lindex $corners 0]] max]
+set repair_setup [expr {$mode eq "func" && $worst_setup < $::env(ROUTE_SETUP_MARGIN) * 1e-12}]
+if {$repair_setup || $worst_hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
+  # Cells are known by name, since a new buffer can take the handle of a removed filler.
+  remove_fillers
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+  }
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+
+  # Only new and resized cells move: every other placed cell is held firm while they are legalized.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Repair after routing in $mode mode: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$mode.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Detailed route of the unrouted nets
+  # The router can stop with DRT-1231 on a pin beside a new buffer whose net was not touched. The nets of such a
+  # cell lose their wires too, and the route runs again.
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/eco_${mode}_drc.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    if {!$failed} break
+    set blocked [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text]
+    if {![llength $blocked] || $attempt == 3} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {match name} $blocked {
+      foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "Routed again for pin access: $name"
+    }
+    global_route -end_incremental
+  }
+  set report [open $out/reports/eco_${mode}_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+  close $report
+  puts "Router violations after the repair in $mode mode: $violations after at most $::env(ECO_ROUTE_PASSES)\
+    passes, left in the database"
+}
+
+# Database, DEF and netlist
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $out/$::env(ECO_TO).odb
+if {$::env(ECO_TO) eq "final"} {
+  write_def $out/final.def
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/final.v
+}
+
+# Parasitics for the next pass
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$::env(ECO_TO).spef
