@@ -158,8 +158,42 @@ set_io_pin_constraint -region left:6-40 -pin_names [port_names {core_rst_n scan_
 set_io_pin_constraint -region left:50-140 -pin_names [port_names {cfg_clk cfg_rst_n reg_*}]
 
 # Host AXI4 and interrupts centered on the south edge, under the slave and the register block
-# Over a fifth of the edge, the 378 pins and the logic behind them made the densest routing of the die.
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {0.30 * $die_width}] [expr {0.70 * $die_width}]] \
-  -pin_names [port_names {axi_* irq*}]
+# Over a fifth of the edge, the 378 pins and the logic behind them made the densest routing of the die. Left to
+# the pin placer within 30 to 70 % of the edge, they gathered where their logic sits: 156 of them within 30 um,
+# and at the router's seventh pass 1,635 of its 1,837 violations lay in the 50 x 20 um below them. So they are
+# placed here in even steps of whole M5 tracks over 30 to 70 % of the edge, channel by channel in the order of
+# the port list (AW, W, B, AR, R, then the interrupts) and each bus from bit 0 up.
+set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_pitch
+set track_origin [ord::dbu_to_microns $track_origin]
+set track_pitch [ord::dbu_to_microns $track_pitch]
+set bits_of {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+    set base $name
+    set bit 0
+  }
+  dict lappend bits_of $base [list $bit $name]
+}
+set host_pins {}
+foreach bus {axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst axi_awvalid axi_awready axi_wdata axi_wstrb
+  axi_wlast axi_wvalid axi_wready axi_bid axi_bresp axi_bvalid axi_bready axi_arid axi_araddr axi_arlen
+  axi_arsize axi_arburst axi_arvalid axi_arready axi_rid axi_rdata axi_rresp axi_rlast axi_rvalid axi_rready
+  irq} {
+  lappend host_pins {*}[lmap bit [lsort -integer -index 0 [dict get $bits_of $bus]] {lindex $bit 1}]
+}
+if {[llength $host_pins] != [llength [port_names {axi_* irq*}]]} {
+  error "the south edge's pin list has [llength $host_pins] of [llength [port_names {axi_* irq*}]] AXI4 and interrupt ports"
+}
+set host_low [expr {0.30 * $die_width}]
+set host_step [expr {floor(0.40 * $die_width / ([llength $host_pins] - 1) / $track_pitch) * $track_pitch}]
+set host_x [expr {$track_origin + ceil(($host_low - $track_origin) / $track_pitch) * $track_pitch}]
+foreach name $host_pins {
+  place_pin -pin_name $name -layer M5 -location [list $host_x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+  set host_x [expr {$host_x + $host_step}]
+}
+puts [format "AXI4 and interrupt pins: %d on the south edge from %.3f to %.3f um, %.3f um apart" \
+  [llength $host_pins] $host_low [expr {$host_x - $host_step}] $host_step]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
