@@ -246,6 +246,14 @@ pictures:
 	convert $(BUILD)/canrx/reports/place.png -resize 1100x -strip -colors 64 runs/canrx_place.png
 	convert $(BUILD)/canrx_group/reports/final.png -resize 600x -strip -colors 64 runs/canrx_group_route.png
 
+# The top's routed database before its ECO passes, while the top has no final picture (flow/picture.tcl)
+.PHONY: top-route-picture
+top-route-picture:
+	env PICTURE_DB=$(BUILD)/canrx/route.odb PICTURE_PNG=$(BUILD)/canrx/reports/route.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/canrx/picture.log 2>&1 || \
+	  { tail -20 $(BUILD)/canrx/picture.log; exit 1; }
+	convert $(BUILD)/canrx/reports/route.png -resize 1100x -strip -colors 64 runs/canrx_route.png
+
 # ---------------------------------------------------------------------------------------------------------------
 # Project checks beside sign-off: scan shift, four-state simulation and SLVT share, each with a self-test on a bad
 # input from tests/cases that must fail

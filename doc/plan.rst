@@ -527,8 +527,10 @@ North      ``rx<c>_*`` above the group's pins of that     5.0 ns of 12.5 ns in
            ``last``, ``abort``, ``ready``),
            ``can_clk_p`` and ``can_rst_n_p`` above
            group p, 146 per group
-South      AXI4 (362 pins), centered                      450 ps in and out
-South      ``irq[15:0]``, centered with the AXI4 pins     500 ps out
+South      AXI4 (362 pins) over 30 to 70 % of the edge,   450 ps in and out
+           in even steps of 0.576 um (12 M5 tracks),
+           channel by channel (AW, W, B, AR, R)
+South      ``irq[15:0]``, after the AXI4 pins             500 ps out
 West       Register port with ``cfg_clk`` and             5.0 ns of 10 ns in and
            ``cfg_rst_n``                                  out
 West       ``core_clk`` at the south end, ``scan_clk``
@@ -542,6 +544,11 @@ group gate at the center, the bank bus over the pair logic column and the CSR
 bus at the east end, towards the register block. ``core_clk`` enters at the
 south center and ``can_clk`` at the north center. The south edge carries about
 500 pins on vertical M5 tracks of 0.048 um pitch, 2,198 tracks in 105.516 um.
+
+The top's south pins are placed by script, not by the pin placer. Left to the
+placer anywhere within 30 to 70 % of the edge, 156 of the 378 gathered within
+30 um over their logic, and the detailed route's last violations all lay in
+the strip below them (runs/12).
 
 Layers and power
 ----------------
@@ -746,7 +753,9 @@ RTL freeze
 The RTL is not frozen yet. Coverage is above the 90% bar at both levels (99.8%
 of lines and 99.7% of branches in the top's bench, 100% and 100% in the
 group's) and is checked in CI, and the group is signed off on the current RTL.
-The top is not routed, and its routing may still call for RTL changes. Sign-
+The top's detailed route reached 8 violations (runs/12), but its ECO passes,
+final database and sign-off run are still to come, and they may still call
+for RTL changes. Sign-
 off's gate-level run of the top stops at the first register access, where its
 trace shows a stale net, and the project's own gate-level run of the same
 netlist passes (runs/10). The freeze is declared, with the measured outlines

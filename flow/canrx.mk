@@ -69,8 +69,9 @@ canrx.shift_hold.sources = flow/canrx/clock_report.tcl
 # SS) and with wider skew; the misses left at that floor go to the hold and setup passes on the extracted route.
 canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL'
-# The detailed route stops after 20 passes (about 1 h 45 min at the tail's 4 to 5 minutes a pass) and the top goes
-# on with the violations that are left (flow/canrx/route.tcl); the ECO passes' routes stop after 4.
+# The detailed route stops after the pass numbered ROUTE_PASSES, counting from 0, so 21 passes (2 h 12 min in
+# run 12), and the top goes on with the violations that are left (flow/canrx/route.tcl); the ECO passes' routes
+# stop after the pass numbered 4.
 canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
   HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 $(canrx.fill) $(canrx.threads)
 

@@ -10,19 +10,21 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 
 ![Group after routing](runs/canrx_group_route.png)
 
+![Top after detailed routing, before its ECO passes (e26341d, runs/12)](runs/canrx_route.png)
+
 The design is **not signed off**. `canrx_group` is signed off on its own: `signoff run
 signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08), and again with the
-same figures in a clean clone of commit 8600338, where `make signoff` rebuilt the group from an empty build
-folder (runs/11). The top `canrx` has its core_clk trunk, copies of its regional gates for the registers
-that placement puts far from the taps, its other clock trees and a balanced scan clock, and its global
-route with repair meets the gate to detailed routing (setup -4.5 ps at SS, hold +3.7 ps at FF). Its
-detailed routing did not converge in the time at hand (3,091 violations after 12 passes and two hours, and
-1,845 after nine passes with the placement spread), so the top has no routed database and no GDS, its
-sign-off rows that read the layout stay open in signoff/pending, and the clean `make signoff` was stopped
-there (runs/11). RTL freeze is not declared. Figures below come from the runs that each row names, on
-commits 143433d and 8600338 (group) and 318f918, 8600338 and 2a404e6's settings (top). CI (`.ci/run`, which
-runs `make ci`) passed on a clean clone of commit 2a404e6 in 10 min 48 s
-with an empty HOME and build folder.
+same figures in a clean clone of commit 8600338, where `make signoff` rebuilt the group from an empty
+build folder (runs/11). The top `canrx` has its core_clk trunk, copies of its regional gates for the
+registers that placement puts far from the taps, its other clock trees and a balanced scan clock. With the
+AXI4 pins placed in even steps along the south edge (commit e26341d), its detailed route converged to 8
+violations in 21 passes, where it had stalled above 1,400 with the pins where the pin placer put them
+(runs/12). Its first ECO pass then met a router stop on a pin without access (DRT-1231), and the second
+start routed the whole top again within the ECO's five passes and left 2,804 violations, so the top has no
+clean final database yet, no sign-off run of its layout, no GDS and no hand-off views. RTL freeze is not
+declared. Figures below come from the runs that each row names, on commits 143433d and 8600338 (group) and
+318f918, 8600338 and e26341d (top). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
+e26341d in 11 min 51 s with an empty HOME and build folder.
 
 ## Targets and results
 
@@ -40,13 +42,13 @@ with an empty HOME and build folder.
 | Group clock slew at register clock pins, TT | 60 ps | 36.5 ps (74.5 ps at the root net's loads) | runs/08 |
 | Group static IR drop | 1.0 % | 0.13 % | runs/08 |
 | Group idle power against full load | 15 % | 1.77 % (0.075 of 4.26 mW) | runs/08 |
-| SLVT share of cells | 25 % | 2.41 % group routed, 2.81 % top after the tree | runs/08, runs/10 |
+| SLVT share of cells | 25 % | 2.41 % group routed, 4.06 % top at global route | runs/08, runs/12 |
 | core_clk trunk taps matched, SS / TT / FF | 40 ps | 5.5 / 4.6 / 4.3 ps, wire estimate | runs/09 |
 | core_clk insertion at top flops and SRAM pins, SS | 350 ps | top flops 280 to 396 ps (those behind gates and gate copies 316 to 348 ps), SRAM pins 281 to 350 ps, tree stage's wire estimate | runs/11 |
 | core_clk skew within the top, SS | 80 ps | 116 ps, tree stage's wire estimate, not measured on a routed top | runs/11 |
 | core_clk insertion at group flops, SS | 600 ps | about 375 to 431 ps, estimate | runs/09 |
 | Top and group port registers, SS | 100 ps | not measured on a routed top | |
-| Top setup / hold, routed | 0 ps | not routed; -4.5 ps setup at SS and +3.7 ps hold at FF after repair at global route | runs/11 |
+| Top setup / hold, routed | 0 ps | -92.7 ps setup at SS and -34.4 ps hold at FF on the extracted route before the ECO passes; +9.0 / -1.2 ps after repair at global route | runs/12 |
 | Top idle power against full load | 15 % | 12.85 % trial on estimated wires, not a sign-off figure | runs/10 |
 | Top static IR drop | 2.0 % | not measured | |
 
@@ -65,16 +67,17 @@ and `make handoff` gathers each level's GDS, LEF, Liberty, netlist, SPEF and con
 
 Open, with the top's sign-off rows in signoff/pending:
 
-- The top is not routed. With the gate copies, global routing clears its overflow at the full track
-  capacity and repair meets the gate to detailed routing, but detailed routing falls from 34,717
-  violations to 3,091 only after 12 passes (two hours), against 6 passes to 0 in the group. The
-  global route's hot tiles lie in the channel between the SRAM band and the groups, but keeping the
-  placer's logic out of the channel did not change the router's course. 86 % of the router's
-  violations lie in the middle 150 um of the die, where placement gathers the read merge, the AXI4
-  slave and the crossbar's arbitration beside the 378 AXI4 pins, as end-of-line, short and spacing
-  errors on M2 to M4. A placement density of 0.45 in place of 0.60 and the AXI4 pins over twice the
-  span halved the router's count at every pass from the fourth on (1,845 after nine, against 4,475) and
-  are now the flow's settings, but the tail still falls only about 4 % a pass (runs/11).
+- The top's route is not clean. Its detailed route had stalled above 1,400 violations because the pin
+  placer had gathered 156 of the 378 AXI4 and interrupt pins within 30 um of the south edge, over
+  their logic, and 89 % of the router's tail lay below them. With the pins in even steps over 30 to
+  70 % of the edge the route fell to 8 violations (shorts and spacing on M2 to M4) after the 20 passes
+  that the top's route stage allows, and the flow carries them on (runs/12). Extraction of that route
+  read setup at -92.7 ps at SS and hold at -34.4 ps at FF before the ECO repair.
+- The top's ECO pass after routing is not safe yet. When the router stops on a pin without access
+  (DRT-1231) and the script starts it again, the second start routes every net, not only those that
+  lost their wires, and the ECO's bound of passes 0 to 4 then leaves thousands of violations (2,804
+  from the route stage's 8, runs/12). The pass must keep the router from that stop, or give a second
+  start the route stage's bound.
 - Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
   trace shows one gate's output held stale for a cfg_clk cycle while its inputs give the other value,
   so the row is a tool item; the project's own gate-level run of the same netlist passes in its place
@@ -87,8 +90,8 @@ Open, with the top's sign-off rows in signoff/pending:
   net's loads see 74.5 ps of slew at TT. `make group-clocks` fails on both (runs/08).
 - The group's gate stays open through whole frames, 84 % of the full-load window, and 747 of the top's
   flops still see a clock in the idle window of the trial (runs/10).
-- Flat timing, the clock checks and idle power of the routed top, the top's GDS and hand-off views,
-  and RTL freeze.
+- Flat timing, the clock checks and idle power of the routed top, its sign-off run on a layout, its
+  GDS and hand-off views, `make signoff` from a clean checkout through the top, and RTL freeze.
 
 ## Use
 
@@ -108,7 +111,7 @@ platform at `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache fold
 | `make group-scan-shift`, `make xcheck`, `make group-slvt` | The project's own scan flush, four-state simulation and SLVT count, each with a self-test (`make checks-selftest`) |
 | `make group-clocks`, `make top-clocks`, `make flat-timing` | The project's own clock insertion, skew and slew check of each routed level, and flat timing of the top with the groups' netlists and SPEF, each with a self-test (`make clock-check-selftest`, `make flat-timing-selftest`) |
 | `make group-idle-power`, `make top-idle-power` | Idle against full-load standard-cell power at TT from the gate-level workload, by clock domain (self-test `make idle-power-selftest`) |
-| `make pictures` | The small layout pictures under runs/ |
+| `make pictures`, `make top-route-picture` | The small layout pictures under runs/ (the second from the top's routed database before its ECO passes) |
 
 Stages are redone when the content of their inputs changes, and each saves a database under
 `build/<level>/`.
