@@ -107,9 +107,16 @@ so that the retry routed the whole top again, within the ECO's bound of passes 0
 
 That pass took 54 minutes, 44 of them in the router. The 8 violations of the route stage became 2,804 (M2 to
 M4 shorts and end-of-line keep-outs above all, and 197 shorts on M6). This explanation is read from the
-logs and has not been tried in isolation. Either the ECO pass must not meet DRT-1231 (by taking the wires of
-the nets beside every new and moved cell too, before the router starts), or a second start must get the route
-stage's bound of passes. Both were left for the next build.
+logs and has not been tried in isolation.
+
+One way to keep the router from that stop was tried in a working tree on a copy of this build's routed
+database: the functional pass also took the wires of every net of the cells within 1 um of a new, resized or
+moved cell (885 changed cells and 8,162 beside them). The router stopped with DRT-1231 on the same pin of the
+read buffer all the same, so the stop comes from the pin's access among its new neighbours, not from the
+wires of the nets around it. The change was not committed and that run was stopped. Left for the next build:
+find the pins without access before the router starts (OpenROAD's pin_access after the ECO's legalization)
+and move the cells that block them, or run a second start in a session of its own from the database written
+before the first, whose wires are whole.
 
 The shift-mode ECO pass read the functional pass's database and its extraction::
 

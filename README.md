@@ -76,8 +76,9 @@ Open, with the top's sign-off rows in signoff/pending:
 - The top's ECO pass after routing is not safe yet. When the router stops on a pin without access
   (DRT-1231) and the script starts it again, the second start routes every net, not only those that
   lost their wires, and the ECO's bound of passes 0 to 4 then leaves thousands of violations (2,804
-  from the route stage's 8, runs/12). The pass must keep the router from that stop, or give a second
-  start the route stage's bound.
+  from the route stage's 8, runs/12). Taking the wires of the nets around the changed cells did not
+  prevent the stop; the pass must find and clear pins without access before the router starts, or
+  restart from the database written before the first start.
 - Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
   trace shows one gate's output held stale for a cfg_clk cycle while its inputs give the other value,
   so the row is a tool item; the project's own gate-level run of the same netlist passes in its place
