@@ -735,7 +735,7 @@ Trunk measurements
 
 The trunk's taps as built, from the clock-tree stage on its wire estimate (12
 ohm and 0.11 fF per um for clock wires, as extracted on the spaced M6 and M7
-trunk). The top has not been routed yet, so no figure here is extracted. The
+trunk). The first table below is from that estimate, the second is extracted. The
 run is recorded in runs/09_top_layout.rst with the rest of its figures.
 
 =========================  ==============  ==============  ==============
@@ -747,15 +747,30 @@ Regional gate (ICGx5)      22 to 24 ps     17 to 18 ps     14 to 15 ps
 Group core_clk pins        236 to 241 ps   194 to 198 ps   175 to 178 ps
 =========================  ==============  ==============  ==============
 
+The same figures on the final extraction of commit e26341d (runs/12), whose
+layout still holds 327 router violations. These figures rest on the abstract
+SRAM models and are estimates. The routed trunk is about 130 ps slower than its
+wire estimate, and the taps stay within the 40 ps that the plan allows them
+(figures in ps):
+
+=========================  ==============  ==============  ==============
+Figure                     SS              TT              FF
+=========================  ==============  ==============  ==============
+Pin to the eight taps      351.3 to 385.1  306.5 to 336.1  286.3 to 315.0
+Spread of the taps         33.8 ps         29.6 ps         28.7 ps
+Regional gate (ICGx5)      24.5 to 29.3    18.3 to 22.0    15.3 to 18.2
+Group core_clk pins        376.4 to 414.8  325.4 to 358.6  302.3 to 333.6
+=========================  ==============  ==============  ==============
+
 RTL freeze
 ==========
 
 The RTL is not frozen yet. Coverage is above the 90% bar at both levels (99.8%
 of lines and 99.7% of branches in the top's bench, 100% and 100% in the
 group's) and is checked in CI, and the group is signed off on the current RTL.
-The top's detailed route reached 8 violations (runs/12), but its ECO passes,
-final database and sign-off run are still to come, and they may still call
-for RTL changes. Sign-
+The top's final database of runs/12 still holds 327 router violations and
+misses setup and its clock targets, and its sign-off run is still to come;
+they may still call for RTL changes. Sign-
 off's gate-level run of the top stops at the first register access, where its
 trace shows a stale net, and the project's own gate-level run of the same
 netlist passes (runs/10). The freeze is declared, with the measured outlines

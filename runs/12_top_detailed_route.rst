@@ -43,10 +43,10 @@ M5 tracks in even steps over 30 to 70 % of the south edge, channel by channel in
   AXI4 and interrupt pins: 378 on the south edge from 164.025 to 381.180 um, 0.576 um apart
 
 Every other stage's setting is that of e15fbd7. The tree stage came out at setup +30.7 ps at SS and hold +5.4
-ps at FF (core_clk registers and pins 245.9 to 405.0 ps at SS on the tree stage's wire estimate), and global
-routing cleared its overflow. Repair left setup at +9.0 ps at SS and hold at -1.2 ps at FF, inside the floor of
--30 ps to detailed routing, from a global route at -219.2 ps (total -57,149 ps, against -290,676 ps in the
-build of e15fbd7)::
+ps at FF (core_clk registers and pins 245.9 to 405.0 ps at SS on the tree stage's wire estimate, against 243.9
+to 353.3 ps in the build of e15fbd7), and global routing cleared its overflow. Repair left setup at +9.0 ps at
+SS and hold at -1.2 ps at FF, inside the floor of -30 ps to detailed routing, from a global route at -219.2 ps
+(total -57,149 ps, against -290,676 ps in the build of e15fbd7)::
 
   global_route slow: wns -219.2 ps, tns -57148.5 ps, hold 13.5 ps
   global_route fast: wns 163.2 ps, tns 0.0 ps, hold -51.1 ps
@@ -124,8 +124,45 @@ The shift-mode ECO pass read the functional pass's database and its extraction::
   routed shift fast: wns 1031.2 ps, tns 0.0 ps, hold -65.7 ps
   Repair after routing in shift mode: 601 nets routed again
 
-Its router was still at work when this record was written, so the final database, the finish stage's
-figures and the GDS of this build are not in it.
+It repaired 149 hold endpoints with one buffer and resized cells, and its router, which met no stop, worked
+on the routed database as it stood (incremental, as in the group) and cut the violations in five passes::
+
+  2012, 739, 710, 432, 327
+  Router violations after the repair in shift mode: 327 after at most 4 passes, left in the database
+
+(M2 to M4 shorts, end-of-line keep-outs and spacing). So the ECO passes do clean up when the router is not
+stopped, and the loss of the route in the functional pass came from its second start alone. The final
+database of this build therefore carries 327 router violations.
+
+Final figures of e26341d
+------------------------
+
+The finish stage read the final SPEF at SS, TT and FF (``reports/final.rpt``) and the GDS was streamed with
+the groups' layout in place, at 03:42, about four hours after the build began at 23:38. These rest on the
+abstract SRAM models and are estimates; the layout still holds the 327 router violations above::
+
+  final slow: wns -38.3 ps, tns -161.9 ps, hold 24.3 ps
+  final typical: wns 155.7 ps, tns 0.0 ps, hold 14.8 ps
+  final fast: wns 203.6 ps, tns 0.0 ps, hold 6.2 ps
+  final typical clock slew: 57.7 ps at u_crossbar.group_input[1].tail_data[19]$_DFFE_PP_/CLK
+  final area: 38455 cells (16922 buffers, 4.2% SLVT), 52844.4 um2 of cells in 98075.2 um2 of core, utilization 54.2%
+  final trunk taps slow: 8 pins, arrival 351.3 to 385.1 ps, spread 33.8 ps
+  final trunk taps typical: 8 pins, arrival 306.5 to 336.1 ps, spread 29.6 ps
+  final trunk taps fast: 8 pins, arrival 286.3 to 315.0 ps, spread 28.7 ps
+  final group pins slow: 4 pins, arrival 376.4 to 414.8 ps, spread 38.4 ps
+  final SRAM clock pins slow: 12 pins, arrival 414.2 to 545.3 ps, spread 131.1 ps
+  final top registers core_clk slow: 4724 registers, arrival 331.5 to 579.8 ps, mean 490.7 ps, skew 248.4 ps
+
+The taps stay within the 40 ps that the plan allows them at every corner, but the extracted trunk is about 130
+ps slower than the tree stage's wire estimate of this build put it (223.1 to 233.6 ps at SS at the end of the
+tree stage). The SRAM clock pins lie at up to 545 ps and the top's registers at up to 580 ps with 248 ps of
+skew, far over the 350 ps insertion and 80 ps skew limits. So the clock-wire estimate the trees were built on
+(12 ohm and 0.11 fF per um, from the spaced trunk) does not hold for the routed branches. Setup misses by 38.3
+ps at SS (total -161.9 ps). Hold is met at every corner in functional mode.
+
+Sign-off of this layout (``signoff run signoff/canrx.toml --record``) and the project's own checks of the
+routed top (clocks, flat timing, scan flush and SLVT on the final database, idle power, views) were started
+at 03:42 and had not finished when this record was written. They are not recorded here.
 
 Worst setup after extraction
 ----------------------------

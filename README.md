@@ -20,11 +20,12 @@ registers that placement puts far from the taps, its other clock trees and a bal
 AXI4 pins placed in even steps along the south edge (commit e26341d), its detailed route converged to 8
 violations in 21 passes, where it had stalled above 1,400 with the pins where the pin placer put them
 (runs/12). Its first ECO pass then met a router stop on a pin without access (DRT-1231), and the second
-start routed the whole top again within the ECO's five passes and left 2,804 violations, so the top has no
-clean final database yet, no sign-off run of its layout, no GDS and no hand-off views. RTL freeze is not
-declared. Figures below come from the runs that each row names, on commits 143433d and 8600338 (group) and
-318f918, 8600338 and e26341d (top). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
-e26341d in 11 min 51 s with an empty HOME and build folder.
+start routed the whole top again within the ECO's five passes (2,804 violations); the shift-mode ECO pass
+brought that down to 327. The final database and GDS of e26341d therefore carry 327 router violations,
+miss setup by 38.3 ps at SS and the clock insertion and skew targets, and have had no sign-off run yet
+(runs/12). RTL freeze is not declared. Figures below come from the runs that each row names, on commits
+143433d and 8600338 (group) and 318f918, 8600338 and e26341d (top). CI (`.ci/run`, which runs `make ci`)
+passed on a clean clone of commit e26341d in 11 min 51 s with an empty HOME and build folder.
 
 ## Targets and results
 
@@ -43,12 +44,12 @@ e26341d in 11 min 51 s with an empty HOME and build folder.
 | Group static IR drop | 1.0 % | 0.13 % | runs/08 |
 | Group idle power against full load | 15 % | 1.77 % (0.075 of 4.26 mW) | runs/08 |
 | SLVT share of cells | 25 % | 2.41 % group routed, 4.06 % top at global route | runs/08, runs/12 |
-| core_clk trunk taps matched, SS / TT / FF | 40 ps | 5.5 / 4.6 / 4.3 ps, wire estimate | runs/09 |
-| core_clk insertion at top flops and SRAM pins, SS | 350 ps | top flops 280 to 396 ps (those behind gates and gate copies 316 to 348 ps), SRAM pins 281 to 350 ps, tree stage's wire estimate | runs/11 |
-| core_clk skew within the top, SS | 80 ps | 116 ps, tree stage's wire estimate, not measured on a routed top | runs/11 |
+| core_clk trunk taps matched, SS / TT / FF | 40 ps | 33.8 / 29.6 / 28.7 ps on the final extraction of e26341d (taps at 351 to 385 ps at SS), estimate | runs/12 |
+| core_clk insertion at top flops and SRAM pins, SS | 350 ps | top flops 331.5 to 579.8 ps, SRAM pins 414.2 to 545.3 ps, final extraction of e26341d, estimate | runs/12 |
+| core_clk skew within the top, SS | 80 ps | 248.4 ps, final extraction of e26341d, estimate | runs/12 |
 | core_clk insertion at group flops, SS | 600 ps | about 375 to 431 ps, estimate | runs/09 |
 | Top and group port registers, SS | 100 ps | not measured on a routed top | |
-| Top setup / hold, routed | 0 ps | -92.7 ps setup at SS and -34.4 ps hold at FF on the extracted route before the ECO passes; +9.0 / -1.2 ps after repair at global route | runs/12 |
+| Top setup / hold, routed | 0 ps | -38.3 ps setup at SS (total -161.9 ps), hold +24.3 / +14.8 / +6.2 ps at SS / TT / FF, final extraction of e26341d with 327 router violations, estimate | runs/12 |
 | Top idle power against full load | 15 % | 12.85 % trial on estimated wires, not a sign-off figure | runs/10 |
 | Top static IR drop | 2.0 % | not measured | |
 
@@ -76,7 +77,7 @@ Open, with the top's sign-off rows in signoff/pending:
 - The top's ECO pass after routing is not safe yet. When the router stops on a pin without access
   (DRT-1231) and the script starts it again, the second start routes every net, not only those that
   lost their wires, and the ECO's bound of passes 0 to 4 then leaves thousands of violations (2,804
-  from the route stage's 8, runs/12). Taking the wires of the nets around the changed cells did not
+  from the route stage's 8; the shift-mode pass, which met no stop, brought them down to 327, runs/12). Taking the wires of the nets around the changed cells did not
   prevent the stop; the pass must find and clear pins without access before the router starts, or
   restart from the database written before the first start.
 - Sign-off's gate-level simulation of the synthesized top stops at its first register access. Its
@@ -91,8 +92,12 @@ Open, with the top's sign-off rows in signoff/pending:
   net's loads see 74.5 ps of slew at TT. `make group-clocks` fails on both (runs/08).
 - The group's gate stays open through whole frames, 84 % of the full-load window, and 747 of the top's
   flops still see a clock in the idle window of the trial (runs/10).
-- Flat timing, the clock checks and idle power of the routed top, its sign-off run on a layout, its
-  GDS and hand-off views, `make signoff` from a clean checkout through the top, and RTL freeze.
+- The top's clock trees were balanced on a clock-wire estimate that the routed branches do not meet: on
+  the final extraction of e26341d the trunk's taps lie 130 ps later than the tree stage put them (351 to
+  385 ps at SS, matched within 33.8 ps), the top's registers at 331.5 to 579.8 ps with 248.4 ps of skew
+  and the SRAM clock pins at up to 545.3 ps, against 350 ps of insertion and 80 ps of skew (runs/12).
+- Sign-off of the top's layout, its flat timing, clock checks and idle power, its hand-off views,
+  `make signoff` from a clean checkout through the top, and RTL freeze.
 
 ## Use
 
