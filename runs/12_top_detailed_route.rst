@@ -160,9 +160,36 @@ skew, far over the 350 ps insertion and 80 ps skew limits. So the clock-wire est
 (12 ohm and 0.11 fF per um, from the spaced trunk) does not hold for the routed branches. Setup misses by 38.3
 ps at SS (total -161.9 ps). Hold is met at every corner in functional mode.
 
-Sign-off of this layout (``signoff run signoff/canrx.toml --record``) and the project's own checks of the
-routed top (clocks, flat timing, scan flush and SLVT on the final database, idle power, views) were started
-at 03:42 and had not finished when this record was written. They are not recorded here.
+Sign-off of this layout (``signoff run signoff/canrx.toml --record``, in the build's working tree at e26341d,
+with that commit's pending list) and the project's own checks of the routed top were started at 03:42. The run
+had not ended when this record was written, so it has no verdict and no row in runs/signoff.csv. The checks it
+had finished by 03:53 (its printed lines)::
+
+  PASS  lock, size, design (14 of 14), bench (19 of 19), coverage (3 of 3), mutants (2 of 2)
+  OPEN  structure    5 of 6: unread input axi_wlast, not listed under [[allow]]
+  FAIL  equiv        6 of 7: nothing fails under the pending row canrx:equiv
+  FAIL  antenna      0 of 1: nothing fails under the pending row (the kit has no antenna rules)
+  FAIL  placement    4 of 5: nothing fails under the pending row canrx:placement
+  FAIL  rtl          6 of 7: nothing fails under the pending row canrx:rtl
+  OPEN  crossings    1 of 2: 88 crossings with no [[crossing]] entry in functional mode, among them
+                     can_rst_n_p (asynchronous) to u_group_p.can_rst_n (can_clk_p)
+  OPEN  gatesim      10 of 20: the synthesized top stops at 6.6 us as before (tool row)
+  FAIL  grid         7 of 8: nothing fails under the pending row canrx:grid
+
+So equivalence, placement, the RTL checks and the grid pass on this layout, and their rows came out of
+signoff/pending with this record; antenna has nothing to judge, since the kit has no antenna rules. The
+unread axi_wlast (the AXI4 slave counts a write burst's beats by AWLEN, as the interface specification says,
+and samples axi_wlast only for a simulation assertion) and the crossings that the top's
+layout shows, flat, are new misses and stay open in pending.
+
+The project's clock check (``make top-clocks``, every corner and both modes, on the final netlist and SPEF
+with the groups' own) failed on the top's insertion (579.8 ps at SS at the top's registers, 547.4 ps at the
+SRAMs, limit 350), the top's skew (248.4 ps, limit 80), the skew between the top and each group's port
+registers (186.8 to 220.8 ps at SS, limit 100) and the clock slew at TT (218.8 ps, limit 60). It passed the
+group flops' insertion from the top pin (546.2 to 585.3 ps at SS, limit 600), the skew inside each group
+(43.2 ps), the taps' spread (33.8 ps, limit 40) and the can_clk trees (184.0 to 185.1 ps, skew 38.2 ps).
+Flat timing, scan flush and SLVT on the final database, idle power and the views came after it and had
+not ended when this record was written.
 
 Worst setup after extraction
 ----------------------------

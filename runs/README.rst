@@ -25,10 +25,12 @@ Run   Tree                          Level                  Stage         WNS (ps
 12    e15fbd7                       canrx                  detailed      n/a        n/a       n/a        0         1,479  n/a          12
 12    e26341d                       canrx                  global route  +9.0       0         -1.2 (FF)  0         n/a    n/a          12
 12    e26341d                       canrx                  routed        -92.7      -9,698    -34.4 (FF) 0         8      n/a          12
+12    e26341d                       canrx                  final         -38.3      -161.9    +6.2 (FF)  0         327    n/a          12
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
 Run 08 is the group's signed-off layout (SIGNOFF PASS); run 10 is the top's first full sign-off run,
 made before the top was routed. Run 11's detailed route was stopped after 12 passes, with the router's
 violation count at that point. Run 12's first row is the route of e15fbd7, stopped in its fourteenth pass; its
-last row is the extracted route of e26341d before the ECO passes, with the router's 8 violations left in it.
+routed row is the extracted route of e26341d before the ECO passes, with the router's 8 violations left in it,
+and its final row the finish stage's figures after the ECO passes, with 327.
