@@ -176,7 +176,12 @@ had finished by 03:53 (its printed lines)::
   OPEN  gatesim      10 of 20: the synthesized top stops at 6.6 us as before (tool row)
   FAIL  grid         7 of 8: nothing fails under the pending row canrx:grid
 
-So equivalence, placement, the RTL checks and the grid pass on this layout, and their rows came out of
+By 03:58 it had also printed::
+
+  OPEN  lvs          6 of 7: 56 shorts (VDD to VSS among them), from the router's violations
+  FAIL  power        8 of 9: nothing fails under the pending row canrx:power
+
+So equivalence, placement, the RTL checks, the grid and power pass on this layout, and their rows came out of
 signoff/pending with this record; antenna has nothing to judge, since the kit has no antenna rules. The
 unread axi_wlast (the AXI4 slave counts a write burst's beats by AWLEN, as the interface specification says,
 and samples axi_wlast only for a simulation assertion) and the crossings that the top's
@@ -188,8 +193,12 @@ SRAMs, limit 350), the top's skew (248.4 ps, limit 80), the skew between the top
 registers (186.8 to 220.8 ps at SS, limit 100) and the clock slew at TT (218.8 ps, limit 60). It passed the
 group flops' insertion from the top pin (546.2 to 585.3 ps at SS, limit 600), the skew inside each group
 (43.2 ps), the taps' spread (33.8 ps, limit 40) and the can_clk trees (184.0 to 185.1 ps, skew 38.2 ps).
-Flat timing, scan flush and SLVT on the final database, idle power and the views came after it and had
-not ended when this record was written.
+Flat timing (``make flat-timing``, both netlists and each group's SPEF) had finished its functional sessions by
+03:58: setup at SS fails at -173.2 ps (total -2,137.1 ps, 41 endpoints), on the paths from group 3's
+``csr_ack`` register into the top's ``axi_csr_rdata`` registers; hold passes at SS (+21.6 ps) and fails at FF
+by 8.7 ps on three paths from the top's CSR address and write-data registers into group 0's register block.
+The shift-mode sessions, scan flush and SLVT on the final database, idle power and the views came after it
+and had not ended when this record was written.
 
 Worst setup after extraction
 ----------------------------

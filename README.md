@@ -97,11 +97,14 @@ Open, with the top's sign-off rows in signoff/pending:
   385 ps at SS, matched within 33.8 ps), the top's registers at 331.5 to 579.8 ps with 248.4 ps of skew
   and the SRAM clock pins at up to 545.3 ps, against 350 ps of insertion and 80 ps of skew (runs/12).
 - A first sign-off run of the top's layout (not finished when this was written) passed equivalence,
-  placement, the RTL checks and the grid, and found two new misses: axi_wlast unread (the slave counts
+  placement, the RTL checks, the grid and power, read 56 shorts in LVS from the router's violations, and
+  found two new misses: axi_wlast unread (the slave counts
   write beats by AWLEN) and not listed, and 88 crossings, the can_rst_n inputs among them, without
   entries. `make top-clocks` fails the top's insertion, skew, port skew and clock slew, and passes the
   group flops' insertion from the pin, the skew inside the groups, the taps and the can_clk trees (runs/12).
-- A full sign-off run of the top's layout, its flat timing and idle power, its hand-off views,
+- Flat timing of the routed top fails setup at SS by 173.2 ps, from group 3's csr_ack into the top's
+  CSR read data, and hold at FF by 8.7 ps on three paths into group 0's register block (runs/12).
+- A full sign-off run of the top's layout, the rest of its flat timing, its idle power, its views,
   `make signoff` from a clean checkout through the top, and RTL freeze.
 
 ## Use
