@@ -71,6 +71,11 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# outline at RTL freeze: 546.75 x 182.25 um, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 99646
+
 # one 128-bit host beat in every cycle of a sustained read
 [[goal]]
 figure = "bench_host_beat_gaps"

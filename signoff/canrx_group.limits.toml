@@ -34,3 +34,8 @@ name = "scan_clk*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: 105.678 x 71.55 um at the 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7562
