@@ -112,7 +112,9 @@
       "+test=axi",
       "+test=resets",
       "+test=reset_min +seed=1",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=arbitration",
+      "+test=config_drop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -284,10 +284,11 @@ run, the row says so.
      - Low
      - Each outcome is given in the interface specification (section Where
        requests meet), and ``STATUS[16]`` is defined only for N >= 2.
-     - test=resets (both resets together), test=axi (``ACK`` strobes) and
-       test=fifos (N of 0 and 1). Bench cases for the two round-robin orders
-       and for an ``Fn_CFG`` write after a drop at the decision are still to
-       be written.
+     - test=resets (both resets together), test=axi (``ACK`` strobes),
+       test=fifos (N of 0 and 1), test=arbitration (the engine's and the bank
+       port's round-robin orders, in every group) and test=config_drop
+       (``Fn_CFG`` writes swept across the decision edge of a frame that
+       N = 1 drops)
    * - The north edge pin count is wrong
      - The plan counted 38 pins per link. A link has ``valid``, 32 data bits,
        ``last``, ``abort`` and ``ready``, which is 36, so the north edge

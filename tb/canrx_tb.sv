@@ -4647,6 +4647,337 @@ module canrx_tb;
       check_all("random end");
     endtask
 
+    // Round-robin order among the four channels of a group, starting after the channel taken last
+    function void round_robin_order(int last, bit [3:0] waiting, output int order[$]);
+      order.delete();
+      for (int step = 1; step <= 4; step++)
+        if (waiting[(last + step) % 4]) order.push_back((last + step) % 4);
+    endfunction
+
+    function bit [3:0] rotate_channels(bit [3:0] channels, int by);
+      return 4'({channels, channels} >> (4 - by % 4));
+    endfunction
+
+    function string channel_list(int g, int order[$]);
+      string text;
+      text = "";
+      foreach (order[i]) begin
+        if (i > 0) text = {text, " "};
+        text = {text, $sformatf("%0d", 4 * g + order[i])};
+      end
+      return text;
+    endfunction
+
+    // Channels of group g whose irq pin rose after a time, in the order of their rises. Every channel
+    // of the waiting set must rise, no other channel may, and no two at one edge.
+    task rise_order(int g, bit [3:0] waiting, realtime since, string what, canrx_frame frames[$], int word,
+                    output int order[$]);
+      order.delete();
+      foreach (frames[i])
+        if (frames[i].taken_time.size() <= word || frames[i].taken_time[word] != frames[0].taken_time[word]) begin
+          fail($sformatf("%s: word %0d of the set did not move at one can_clk edge, so the round cannot judge the order",
+                         what, word));
+          return;
+        end
+      for (int k = 0; k < 4; k++) begin
+        int c;
+        bit rose;
+        c = 4 * g + k;
+        rose = irq_rise[c] > since;
+        if (rose && !waiting[k]) fail($sformatf("%s: irq of channel %0d rose with no frame sent", what, c));
+        if (!rose && waiting[k]) fail($sformatf("%s: irq of channel %0d never rose", what, c));
+        if (!rose || !waiting[k]) continue;
+        begin
+          int position;
+          position = order.size();
+          for (int i = 0; i < order.size(); i++)
+            if (irq_rise[c] < irq_rise[4 * g + order[i]]) begin
+              position = i;
+              break;
+            end
+          order.insert(position, k);
+        end
+      end
+      for (int i = 1; i < order.size(); i++)
+        if (irq_rise[4 * g + order[i]] == irq_rise[4 * g + order[i - 1]])
+          fail($sformatf("%s: irq of channels %0d and %0d rose at one edge", what, 4 * g + order[i - 1], 4 * g + order[i]));
+    endtask
+
+    // Waiting sets of the rounds, rotated by one channel per group. The first is a single header,
+    // which gives the channel taken last.
+    bit [3:0] arbitration_rounds[12] = '{4'b0100, 4'b1011, 4'b0110, 4'b1111, 4'b0101, 4'b1001, 4'b1110, 4'b0011,
+                                         4'b1111, 4'b1010, 4'b1101, 4'b0111};
+
+    task run_arbitration();
+      engine_order();
+      bank_port_order();
+      drain_all();
+      settle();
+      check_all("arbitration end");
+    endtask
+
+    // Header word 0 of a set of channels moves at one can_clk edge, and every walk covers 16 rows
+    // without a match. The policy sends each frame to FIFO 0 with N = 1, so it is dropped at its
+    // decision and the irq pin, which follows message lost alone, rises exactly three edges after
+    // the decision edge. The rises give the order of the decisions.
+    task engine_order();
+      int last[4];
+      canrx_frame set_frames[4][$];
+      for (int c = 0; c < 16; c++) begin
+        channel_config_t cfg;
+        bit [31:0] std_list[$];
+        bit [63:0] ext_list[$];
+        cfg = default_config(c);
+        cfg.std_base = 0;
+        cfg.std_size = 128;
+        cfg.ext_size = 0;
+        cfg.policy = 6'b00_1000;
+        cfg.f0_size = 1;
+        cfg.f0_watermark = 0;
+        cfg.buffer_enable = 0;
+        cfg.irq_enable = 11'(1 << IRQ_F0_LOST);
+        configure_channel(c, cfg, 1);
+        for (int k = 0; k < 128; k++) std_list.push_back(std_element(2'd3, 3'd1, 11'h200 + 11'(k), 11'h200 + 11'(k)));
+        program_lists(c, std_list, cfg.std_base, ext_list, cfg.ext_base);
+      end
+      check_all("before the engine rounds");
+
+      for (int round = 0; round < 12; round++) begin
+        realtime since;
+        realtime start;
+        since = $realtime;
+        start = $realtime + 20.0;
+        for (int g = 0; g < 4; g++) begin
+          bit [3:0] waiting;
+          set_frames[g].delete();
+          waiting = rotate_channels(arbitration_rounds[round], g);
+          for (int k = 0; k < 4; k++)
+            if (waiting[k]) begin
+              canrx_frame f;
+              f = new_frame(4 * g + k, 0, 29'(11'h180 + 11'(16 * round + 4 * g + k)), 0, 0, 4'd0);
+              pace(f, start, 12.5);
+              send(f);
+              set_frames[g].push_back(f);
+            end
+        end
+        settle(150);
+        for (int g = 0; g < 4; g++) begin
+          bit [3:0] waiting;
+          int expected[$];
+          int seen[$];
+          string what;
+          waiting = rotate_channels(arbitration_rounds[round], g);
+          round_robin_order(last[g], waiting, expected);
+          what = $sformatf("engine round %0d, group %0d", round, g);
+          rise_order(g, waiting, since, what, set_frames[g], 0, seen);
+          if (round > 0 && seen != expected)
+            fail($sformatf("%s: headers of channels %s taken after channel %0d were decided in the order %s, expected %s",
+                           what, channel_list(g, expected), 4 * g + last[g], channel_list(g, seen), channel_list(g, expected)));
+          else if (round > 0)
+            $display("%s: after channel %0d, decisions %s", what, 4 * g + last[g], channel_list(g, seen));
+          if (seen.size() > 0) last[g] = seen[seen.size() - 1];
+        end
+        check_irq();
+      end
+    endtask
+
+    // Frames without data on a set of channels end at one can_clk edge and are decided without a
+    // walk, so their word-0 beats reach the bank port together. The irq pin follows the FIFO 0
+    // commit alone and rises a fixed number of edges after word 0 moves, so the rises give the
+    // order of the bank port. A rejected frame ahead of each round leaves the engine's last channel
+    // away from the bank port's. It comes ten can_clk cycles ahead, since a link whose FIFO the can
+    // side does not yet see empty takes its next word a cycle sooner than an idle one.
+    task bank_port_order();
+      int last[4];
+      canrx_frame set_frames[4][$];
+      for (int c = 0; c < 16; c++) begin
+        channel_config_t cfg;
+        cfg = default_config(c);
+        cfg.std_size = 0;
+        cfg.ext_size = 0;
+        cfg.policy = 6'b00_1000;
+        cfg.f0_size = 8;
+        cfg.f0_overwrite = 1;
+        cfg.f0_watermark = 0;
+        cfg.buffer_enable = 0;
+        cfg.irq_enable = 11'(1 << IRQ_F0_NEW);
+        configure_channel(c, cfg, 1);
+      end
+      check_all("before the bank port rounds");
+
+      for (int round = 0; round < 12; round++) begin
+        realtime since;
+        realtime start;
+        since = $realtime;
+        start = $realtime + 20.0;
+        for (int g = 0; g < 4; g++) begin
+          bit [3:0] waiting;
+          int order[$];
+          int other[$];
+          int rejected;
+          canrx_frame f;
+          set_frames[g].delete();
+          waiting = rotate_channels(arbitration_rounds[round], g);
+          round_robin_order(last[g], waiting, order);
+          rejected = (last[g] + 2) % 4;
+          for (int r = 0; r < 4; r++) begin
+            round_robin_order(r, waiting, other);
+            if (other != order) begin
+              rejected = r;
+              break;
+            end
+          end
+          if (round > 0) begin
+            f = new_frame(4 * g + rejected, 1, 29'(EXT_POOL + 29'(16 * round + g)), 0, 0, 4'd0);
+            pace(f, start, 12.5);
+            send(f);
+          end
+          for (int k = 0; k < 4; k++)
+            if (waiting[k]) begin
+              f = new_frame(4 * g + k, 0, 29'(11'h180 + 11'(16 * round + 4 * g + k)), 0, 0, 4'd0);
+              pace(f, start + 10 * 12.5, 12.5);
+              send(f);
+              set_frames[g].push_back(f);
+            end
+        end
+        settle(150);
+        for (int g = 0; g < 4; g++) begin
+          bit [3:0] waiting;
+          int expected[$];
+          int seen[$];
+          string what;
+          string gaps;
+          waiting = rotate_channels(arbitration_rounds[round], g);
+          round_robin_order(last[g], waiting, expected);
+          what = $sformatf("bank port round %0d, group %0d", round, g);
+          rise_order(g, waiting, since, what, set_frames[g], 2, seen);
+          gaps = "";
+          for (int i = 1; i < seen.size(); i++)
+            gaps = {gaps, $sformatf(" %0d", int'((irq_rise[4 * g + seen[i]] - irq_rise[4 * g + seen[i - 1]]) * 1000.0) / period_ps)};
+          if (round > 0 && seen != expected)
+            fail($sformatf("%s: word-0 beats of channels %s after channel %0d were committed in the order %s, expected %s (cycles apart:%s)",
+                           what, channel_list(g, expected), 4 * g + last[g], channel_list(g, seen), channel_list(g, expected), gaps));
+          else if (round > 0)
+            $display("%s: after channel %0d, commits %s, cycles apart:%s", what, 4 * g + last[g], channel_list(g, seen), gaps);
+          if (seen.size() > 0) last[g] = seen[seen.size() - 1];
+        end
+        check_irq();
+      end
+      check_all("after the bank port rounds");
+    endtask
+
+    // An Fn_CFG write meets a frame that its decision drops, since the FIFO has N = 1. The write
+    // raises N to 8. The element that catches frame r lies in row r of a 16-row list, so the
+    // decision edge moves by one core_clk edge a step while the write keeps its phase to the link.
+    // A write that takes effect before the decision edge lets the frame be stored at slot 0. One
+    // from the decision edge on, including the edge after it at which the message-lost bit is set,
+    // leaves the drop as it was: the bit set and the FIFO empty.
+    int drop_frame_delay;
+    int drop_write_delay;
+
+    task run_config_drop();
+      int channels[2] = '{6, 9};
+      for (int i = 0; i < 2; i++) configure_channel(channels[i], default_config(channels[i]));
+      drop_frame_delay = 0;
+      drop_write_delay = 0;
+      for (int i = 0; i < 2; i++) begin
+        int c;
+        int f;
+        int last_drop;
+        string pattern;
+        c = channels[i];
+        f = i;
+        config_at_decision_setup(c);
+        if (f == 0) channel_config[c].f0_size = 1;
+        else channel_config[c].f1_size = 1;
+        configure_channel(c, channel_config[c]);
+
+        // The write must fall inside the 16 decision edges, with one drop before the last. Otherwise
+        // the launch moves: the write a cfg_clk cycle later, or the frame a can_clk cycle later.
+        last_drop = -1;
+        for (int tries = 0; tries < 6 && last_drop < 1; tries++) begin
+          bit stored[16];
+          pattern = "";
+          for (int r = 0; r < 16; r++) begin
+            config_drop_trial(c, f, r, stored[r]);
+            pattern = {pattern, stored[r] ? "s" : "d"};
+          end
+          $display("F%0d_CFG writes against drops at the decision, channel %0d, frame %0d and write %0d cycles on: %s", f, c,
+                   drop_frame_delay, drop_write_delay, pattern);
+          last_drop = -1;
+          for (int r = 1; r < 16 && last_drop < 0; r++)
+            if (stored[r] && !stored[r - 1]) last_drop = r - 1;
+          if (last_drop < 1) begin
+            if (stored[0] || last_drop == 0) drop_write_delay++;
+            else drop_frame_delay++;
+          end
+        end
+        if (last_drop < 1) begin
+          fail($sformatf("channel %0d: no decision edge swept across the F%0d_CFG write", c, f));
+          continue;
+        end
+
+        // The last drop has the write at its decision edge, the one before it at its message-lost edge
+        pattern = "";
+        for (int n = 0; n < 6; n++) begin
+          bit stored;
+          config_drop_trial(c, f, last_drop - 1 + n % 3, stored);
+          pattern = {pattern, stored ? "s" : "d"};
+        end
+        $display("F%0d_CFG writes against drops at decisions %0d to %0d, channel %0d: %s", f, last_drop - 1, last_drop + 1,
+                 c, pattern);
+      end
+      settle();
+      check_all("Fn_CFG writes against drops at the decision");
+    endtask
+
+    // One Fn_CFG write of N = 8 against one frame for FIFO f, caught by element 8r + f while N = 1
+    task config_drop_trial(int c, int f, int r, output bit stored);
+      canrx_frame frame;
+      channel_config_t cfg;
+      bit [31:0] narrow;
+      bit [31:0] wide;
+      bit [31:0] data;
+      bit [31:0] fill;
+      bit [7:0] csr;
+      string where;
+      cfg = channel_config[c];
+      csr = 8'((c % 4) * 16 + (f ? CSR_F1_CFG : CSR_F0_CFG));
+      if (f == 0) narrow = {cfg.f0_overwrite, 6'h0, 9'(cfg.f0_size), 7'h0, 9'(cfg.f0_base)};
+      else narrow = {cfg.f1_overwrite, 6'h0, 9'(cfg.f1_size), 7'h0, 9'(cfg.f1_base)};
+      wide = {narrow[31:25], 9'd8, narrow[15:0]};
+      where = $sformatf("F%0d_CFG write against a drop at decision row %0d", f, r);
+      apply_frames();
+
+      frame = new_frame(c, 0, 29'(11'h400 + 11'(8 * r + f)), 0, 0, 4'd8);
+      wait_launch_edge(c / 4);
+      pace(frame, $realtime + 12.5 * drop_frame_delay, 40.0);
+      send(frame);
+      repeat (drop_write_delay) @(posedge cfg_clk);
+      register_access(1, channel_register(c, f ? CSR_F1_CFG : CSR_F0_CFG), wide, data);
+      while (!frame.complete()) @(posedge core_clk);
+      core_cycles(60);
+
+      // a stored frame means that the decision saw N = 8, and a dropped one N = 1
+      status_read(c / 4, fifo_csr(c, f, 0), fill);
+      stored = fill[8:0] != 0;
+      if (fill[8:0] > 1) fail($sformatf("%s: FIFO %0d of channel %0d holds %0d elements", where, f, c, fill[8:0]));
+      if (stored) begin
+        model.csr_write(c / 4, csr, wide);
+        model.apply_frame(frame);
+      end else begin
+        model.apply_frame(frame);
+        model.csr_write(c / 4, csr, wide);
+      end
+      register_check(channel_register(c, CSR_IRQ_STATUS), $sformatf("of channel %0d after an %s", c, where));
+      check_irq_pin(c, where);
+      check_fifo(c, f, where);
+      if (stored) check_element(f ? cfg.f1_base : cfg.f0_base, where);
+
+      register_write(channel_register(c, f ? CSR_F1_CFG : CSR_F0_CFG), narrow);
+      register_write(channel_register(c, CSR_IRQ_STATUS), IRQ_MASK);
+    endtask
+
   endclass
 
   // Run
@@ -4673,6 +5004,8 @@ module canrx_tb;
       "resets": test_program.run_resets();
       "reset_min": test_program.run_reset_min();
       "random": test_program.run_random();
+      "arbitration": test_program.run_arbitration();
+      "config_drop": test_program.run_config_drop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
