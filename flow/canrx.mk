@@ -38,21 +38,29 @@ canrx.place = PLACE_DENSITY=0.45 PLACE_MAX_WIRE=120 PLACE_SLEW_MARGIN=10 PLACE_S
 canrx.threads = THREADS=8
 
 # Clock trees
-# core_clk: the trunk in flow/canrx/trunk.tcl from the AO22 root mux (SLVT x2 in place of the wrapper's x1) to the
-# eight regional gates (ICGx5 SLVT), an inverter every 100 um or less, with minimum width and double spacing. Below each gate and on the free-running branches, pads, mids and leaves of SLVT buffers, with leaves of
-# up to 24 registers within 30 um and mids of 6 leaves within 50 um. Pads are added until each branch's registers
-# lie at 330 ps at SS on the tree's wire estimate. Clock wires are estimated at 12 ohm and 0.11 fF per um, as
-# extracted on the spaced M6 and M7 trunk. The registers behind each gate stay where placement put them; the mids
-# more than GATE_REACH um from their gate's tap go behind copies of the gate, each hung on the trunk like a free
-# branch. Moved into their gates' columns (COLUMN_PITCH=2.0) the registers met the latency limit, but global
-# routing then did not clear its overflow.
+# Clock wires are estimated at 16 ohm and 0.16 fF per um, fitted on the extraction of the clean build of 9ca7087
+# (doc/plan.rst, section Core clock trunk).
+canrx.clock_wire_rc = '0.016 0.16'
+# core_clk: the trunk in flow/canrx/trunk.tcl from the AO22 root mux (SLVT x2 in place of the wrapper's x1) along
+# the channel under the groups to the four slot nodes, an inverter every 100 um or less, with minimum width and
+# double spacing, and the eight regional gates (ICGx5 SLVT) on its taps. A line through the middle of the SRAM band
+# (TRUNK_LINE_Y=54.96, TRUNK_PAIR_DEPTH=42) put the taps at 252 to 258 ps on the estimate, but global routing
+# took the center node's net 50 um south around the M6 that the signals crossing the banks fill, and the taps
+# came at 324 to 331 ps. Below each gate and on the free-running branches, pads, mids and leaves of SLVT
+# buffers, with leaves of up to 24 registers within 30 um and mids of 6 leaves within 50 um. Pads are added until
+# each branch's registers lie at 340 ps at SS on the tree's wire estimate, so that the earliest lie within 80 ps
+# of the latest. The registers behind each gate stay where placement put them; the mids more than GATE_REACH um
+# from their gate's tap go behind copies of the gate, each hung on the trunk like a free branch. Moved into their
+# gates' columns (COLUMN_PITCH=2.0) the registers met the latency limit, but global routing then did not clear
+# its overflow.
 canrx.cts = CORNERS='SS FF' SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3' \
   TRUNK_ROOT_MUX=AO22x2_ASAP7_75t_SL TRUNK_BUFFER=INVx13_ASAP7_75t_SL TRUNK_SEGMENT=100 TRUNK_WEST_OFFSET=10 \
-  TRUNK_PAIR_DEPTH=6 TRUNK_RULE='0.032 0.064' REGIONAL_GATE=ICGx5_ASAP7_75t_SL CLOCK_WIRE_RC='0.0121 0.11' \
+  TRUNK_LINE_Y= TRUNK_PAIR_DEPTH=6 TRUNK_RULE='0.032 0.064' REGIONAL_GATE=ICGx5_ASAP7_75t_SL \
+  CLOCK_WIRE_RC=$(canrx.clock_wire_rc) \
   CLOCK_BUFFERS='BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL' \
   CLOCK_GATES='ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL' CLOCK_FANOUT='24 6 10' CLOCK_SPAN='30 50 60' \
   CLOCK_GATE_LADDER='ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL' \
-  CLOCK_TARGET_PS=330 CLOCK_PAD_PS=20 CLOCK_TRIM_PS=15 \
+  CLOCK_TARGET_PS=340 CLOCK_PAD_PS=20 CLOCK_TRIM_PS=15 \
   CLOCK_BRANCH_LADDER='BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
   CLOCK_LEAF_LADDER='BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
   GATE_REACH=60 COLUMN_PITCH= SETUP_MARGIN=30 HOLD_MARGIN=8 REPAIR_MAX_WIRE=120 HOLD_SHIFT_INPUTS= $(canrx.threads)
@@ -61,7 +69,7 @@ canrx.cts.sources = flow/canrx/columns.tcl flow/canrx/trunk.tcl flow/canrx/clock
 # Hold of the shift mode before routing, after the scan clock is balanced at the groups' can_clk pins by SLVT
 # buffers in front of the can muxes, to a sum of the SS and FF gaps under SCAN_BALANCE_PS
 canrx.shift_hold = CORNERS='SS FF' HOLD_MARGIN=8 SCAN_DELAY_BUFFER=BUFx2_ASAP7_75t_SL SCAN_BALANCE_PS=8 \
-  $(canrx.threads)
+  CLOCK_WIRE_RC=$(canrx.clock_wire_rc) $(canrx.threads)
 canrx.shift_hold.sources = flow/canrx/clock_report.tcl
 
 # Routing
@@ -78,8 +86,13 @@ canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP
 # run 12), and the top goes on with the violations that are left (flow/canrx/route.tcl). The ECO passes' routes
 # stop after the pass numbered 10: after the pass numbered 4 those of 620e87f had left 24 and 23 violations,
 # still falling.
+# Repeaters go in at global route on nets over 160 um: a wire on M2 and M3 (41 ohm and 0.17 fF per um) alone
+# takes 0.9 x 41 x 0.17e-3 x 160^2 = 160 ps of slew there, half the 320 ps limit at SS, which leaves the other
+# half to the driver.
 canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
-  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 $(canrx.fill) $(canrx.threads)
+  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 ROUTE_MAX_WIRE=160 $(canrx.fill) \
+  $(canrx.threads)
+canrx.route.sources = flow/canrx/clock_report.tcl
 
 # Hold on the extracted route, functional mode then shift mode
 canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= ECO_ROUTE_PASSES=10 \

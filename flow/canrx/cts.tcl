@@ -87,8 +87,9 @@ lassign $::env(CLOCK_GATES) gate_master wide_gate_master
 lassign $::env(CLOCK_FANOUT) leaf_sinks mid_sinks branch_sinks
 lassign $::env(CLOCK_SPAN) leaf_span mid_span branch_span
 
-# A local gate gets leaf buffers for its registers and moves to their center, with the stronger cell where its
-# leaves are more than two or spread wider than a leaf. Returns the gate's clock input as an item.
+# A local gate gets leaf buffers for its registers and moves to their center. Where its leaves are more than two
+# or spread wider than a leaf, a buffer of the branch cell drives them: an ICGx5 with 13 leaves and 60 fF had
+# 141 ps of slew at SS. Returns the gate's clock input as an item.
 proc gate_leaves {gate prefix} {
   set gated [[$gate findITerm GCLK] getNet]
   set loads {}
@@ -98,12 +99,15 @@ proc gate_leaves {gate prefix} {
     }
   }
   set leaves [cluster $prefix $::leaf_master $loads $::leaf_sinks $::leaf_span]
+  lassign [item_extent $leaves] x0 y0 x1 y1
+  set wide [expr {[llength $leaves] > 2 || $x1 - $x0 + $y1 - $y0 > $::leaf_span}]
+  if {$wide} {
+    set leaves [list [drive_loads clock_branch_local_[incr ::clock_count(clock_branch_local)] $::branch_master $leaves]]
+  }
   foreach leaf $leaves {
     [lindex $leaf 2] connect $gated
   }
-  lassign [item_extent $leaves] x0 y0 x1 y1
-  set wide [expr {[llength $leaves] > 2 || $x1 - $x0 + $y1 - $y0 > $::leaf_span}]
-  $gate swapMaster [[ord::get_db] findMaster [expr {$wide ? $::wide_gate_master : $::gate_master}]]
+  $gate swapMaster [[ord::get_db] findMaster $::gate_master]
   lassign [center_of $leaves] x y
   $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   return [list $x $y [$gate findITerm CLK]]
@@ -120,8 +124,10 @@ if {$::env(COLUMN_PITCH) ne ""} {
 # core_clk trunk
 source flow/canrx/trunk.tcl
 
-# A branch hung on the nearest trunk node through one pad buffer halfway to it. With an inverter trunk only the
-# nodes behind an even number of stages carry the clock upright. Returns the pad.
+# A branch hung on a trunk node through one pad buffer halfway to it. The node is the one that reaches the branch
+# first, counting a um of branch wire, driven by pads, as twice a um of trunk. With an inverter trunk only the
+# nodes behind an even number of stages carry the clock upright. The branches of a node hang on one root buffer
+# beside it, so that the trunk net carries a single extra input. Returns the pad.
 proc hang_on_trunk {name branch} {
   lassign $branch x y input
   set inverting [string match INV* $::env(TRUNK_BUFFER)]
@@ -129,18 +135,24 @@ proc hang_on_trunk {name branch} {
   set best 1e9
   foreach node $::trunk_nodes {
     if {$inverting && [lindex $node 3] % 2} continue
-    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
-    if {$distance < $best} {
-      set best $distance
+    set cost [expr {[lindex $node 4] + 2.0 * (abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y))}]
+    if {$cost < $best} {
+      set best $cost
       set nearest $node
     }
   }
   lassign $nearest node_x node_y node_net
+  if {![dict exists $::node_roots $node_net]} {
+    set root [drive_loads clock_root_[dict size $::node_roots] $::branch_master {} [list $node_x $node_y]]
+    [lindex $root 2] connect $node_net
+    dict set ::node_roots $node_net [[[lindex $root 2] getInst] findITerm Y]
+  }
   set pad [drive_loads $name $::pad_master [list $branch] \
     [list [expr {($x + $node_x) / 2}] [expr {($y + $node_y) / 2}]]]
-  [lindex $pad 2] connect $node_net
+  [lindex $pad 2] connect [[dict get $::node_roots $node_net] getNet]
   return [[lindex $pad 2] getInst]
 }
+set node_roots {}
 
 # Trees under the regional gates
 # A group gate drives its group's core_clk pin and one pad buffer, which feeds the mid buffers of the top's own
@@ -192,7 +204,7 @@ foreach kind {group pair} {
       }
     }
     if {[llength $near]} {
-      set pad [drive_loads clock_pad_${kind}_${p}_1 $pad_master $near [list $gate_x $gate_y]]
+      set pad [drive_loads clock_pad_${kind}_${p}_1 $branch_master $near [list $gate_x $gate_y]]
       [lindex $pad 2] connect $gated
       dict set hooks ${kind}_$p [list [[lindex $pad 2] getInst]]
     }
@@ -363,7 +375,8 @@ report_trunk tree
 # Every branch of the top's registers, free or behind a regional gate, starts with a pad buffer. While the mean of
 # a branch's registers lies more than half a pad's delay before CLOCK_TARGET_PS at SS, more pads go in front, up to
 # four a pass and each halfway to the driver above, so the registers that face a group land in their window and the
-# rest of the top stays with them. A branch more than a pad late loses its first pad.
+# rest of the top stays with them. A branch more than a pad late loses its first pad, and a branch on a root buffer
+# its last one too.
 set target [expr {$::env(CLOCK_TARGET_PS) * 1e-12}]
 set half_pad [expr {$::env(CLOCK_PAD_PS) * 0.5e-12}]
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -377,16 +390,23 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   dict for {hook times} [arrivals_by core_clk $firsts] {
     set short [expr {$target - [mean $times]}]
     set pads [dict get $hooks $hook]
-    if {-$short > 2 * $half_pad && [llength $pads] > 1} {
+    if {-$short > 2 * $half_pad && ([llength $pads] > 1 || ![regexp {^(group|pair)_\d+$} $hook])} {
       set first [lindex $pads 0]
       set net [[$first findITerm A] getNet]
-      set input [[lindex $pads 1] findITerm A]
-      $input disconnect
-      $input connect $net
       set output [[$first findITerm Y] getNet]
+      foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+          $term disconnect
+          $term connect $net
+        }
+      }
       odb::dbInst_destroy $first
       odb::dbNet_destroy $output
-      dict set hooks $hook [lrange $pads 1 end]
+      if {[llength $pads] > 1} {
+        dict set hooks $hook [lrange $pads 1 end]
+      } else {
+        dict unset hooks $hook
+      }
       incr removed
       continue
     }
@@ -484,11 +504,12 @@ estimate_parasitics -placement
 report_clock_arrivals trimmed
 
 # Clock wiring rule above the leaves
-# Pads, branches, mids, the gated nets and the scan clock take the trunk's double spacing as well.
+# The root buffers' nets and the regional gates' nets take the trunk's double spacing as well. With it on every
+# pad, branch, mid and scan clock net (378 nets) global routing needed 18 extra passes, and 12 with these alone.
 set spaced 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-  if {[regexp {^clock_(pad|branch|mid|root|scan|banks)_} [$net getName]]} {
+  if {[regexp {^clock_root_} [$net getName]]} {
     $net setNonDefaultRule $trunk_rule
     incr spaced
   }
@@ -644,7 +665,15 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
 }
 
 # Repeaters that no chain uses any more, removed from the end of each old run backwards
-set repeaters [lsort -unique $scan_repeaters]
+# They are kept in the order the walk found them. Sorted as handles they followed the cells' memory addresses,
+# so each run freed their database slots in another order and the nets made later took other ids.
+set repeaters {}
+foreach repeater $scan_repeaters {
+  if {$repeater ni $repeaters} {
+    lappend repeaters $repeater
+  }
+}
+set found [llength $repeaters]
 set removed 0
 while {1} {
   set left {}
@@ -665,7 +694,7 @@ while {1} {
   if {[llength $left] == [llength $repeaters]} break
   set repeaters $left
 }
-puts "Scan repeaters removed: $removed of [llength [lsort -unique $scan_repeaters]]"
+puts "Scan repeaters removed: $removed of $found"
 
 # Port budgets against the built trees
 set ::clock_tree_built 1
@@ -686,8 +715,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 
+# No optimize_mirroring here: two runs from the same placement mirrored 15,296 and 15,293 cells, on ties that
+# depend on the session's history, so the stage did not repeat.
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Parasitics and constraints, in the order that sign-off reads them
+# The placement estimate goes in first and the extraction then replaces it on every routed net. The resizer thus
+# keeps an estimate for the nets that it makes: with the extraction alone it priced them by a wire load model
+# (EST-0027) and put 225 BUFx2 on the 528 nets of 9ca7087's routed top that it repaired, where this gives BUFx4f
+# to BUFx16f. On 38db918 such a BUFx2 drove a 119 um net with 0.82 ns of slew after the ECO's route.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_FROM).spef
 }

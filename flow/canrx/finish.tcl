@@ -16,3 +16,19 @@ foreach kind {group pair} {
       {format "%s %.1f ps" $corner [expr {1e12 * ($time - [dict get $input $corner])}]}] {, }]"
   }
 }
+
+# Setup and hold at the enable of every regional gate and copy, each against its own clock arrival
+foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] {
+  if {![regexp {^u_(group|pair)_gate_\d+\.u_icg(_copy\d+)?$} $inst]} continue
+  set figures {}
+  foreach corner $corners {
+    foreach {check kind} {max setup min hold} {
+      set path [lindex [find_timing_paths -to [get_pins $inst/ENA] -corner $corner -path_delay $check] 0]
+      if {$path eq ""} {
+        error "no timed path to $inst/ENA at $corner"
+      }
+      lappend figures [format "%s %s %.1f ps" $corner $kind [get_property $path slack]]
+    }
+  }
+  puts "final gate enable $inst: [join $figures {, }]"
+}

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 shift_hold_budgets
 source $platform/setRC.tcl
+source flow/canrx/clock_report.tcl
 set block [ord::get_db_block]
 
 # Layers
@@ -26,10 +27,11 @@ report_corner_slack global_route
 
 # Repair against the routed wires
 # Global-route parasitics replace the placement estimate, so slew, capacitance and both kinds of slack are
-# repaired once more and only the nets that moved are routed again. The scan enable, constant in this mode, is
-# freed for the electrical repair, since the resizer skips constant nets.
+# repaired once more and only the nets that moved are routed again. Repeaters go on every net longer than
+# ROUTE_MAX_WIRE. The scan enable, constant in this mode, is freed for the electrical repair, since the resizer
+# skips constant nets.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $::env(ROUTE_MAX_WIRE)
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -43,6 +45,8 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_ti
 estimate_parasitics -global_routing
 report_corner_slack repaired
 report_clock_arrivals repaired
+report_trunk repaired
+report_top_registers repaired
 
 # Gate to detailed routing
 # Detailed routing takes most of the run, so it starts only when the global route meets timing within the

@@ -2,7 +2,8 @@
 set start cts.odb
 source flow/load_corners.tcl
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 source flow/canrx/clock_report.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]

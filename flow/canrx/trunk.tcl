@@ -62,21 +62,19 @@ for {set p 0} {$p < 4} {incr p} {
 }
 
 # H-tree nodes
-# The slot node lies in the channel between its two gates, placed so that the Manhattan lengths to both are
-# equal. The four-way and two-way nodes lie midway between their children, on the same channel line, so every tap
-# sees the same wire at each level.
+# The nodes lie on one line, the channel under the groups or TRUNK_LINE_Y. A slot node stands between its two
+# gates where the Manhattan lengths to both are equal, or at the nearer gate's x where no such point lies
+# between them. The four-way and two-way nodes lie midway between their children, so every slot sees the same
+# wire at each level.
 lassign [macro_box u_filter_ram_0.u_sram] - - - filter_north
 lassign [macro_box u_group_0] - group_south
-set channel_y [expr {($filter_north + $group_south) / 2}]
+set channel_y [expr {$::env(TRUNK_LINE_Y) ne "" ? $::env(TRUNK_LINE_Y) : ($filter_north + $group_south) / 2}]
 set slot_nodes {}
 for {set p 0} {$p < 4} {incr p} {
   lassign [dict get $taps $p group] - group_x group_y
   lassign [dict get $taps $p pair] - pair_x pair_y
   set x [expr {($group_x + $pair_x + abs($channel_y - $pair_y) - abs($group_y - $channel_y)) / 2}]
-  if {$x < min($group_x, $pair_x) || $x > max($group_x, $pair_x)} {
-    error "slot $p: no point on the channel line is equally far from both gates"
-  }
-  lappend slot_nodes $x
+  lappend slot_nodes [expr {min(max($x, min($group_x, $pair_x)), max($group_x, $pair_x))}]
 }
 set quad_nodes [list [expr {([lindex $slot_nodes 0] + [lindex $slot_nodes 1]) / 2}] \
   [expr {([lindex $slot_nodes 2] + [lindex $slot_nodes 3]) / 2}]]
@@ -106,7 +104,7 @@ if {[string match INV* $::env(TRUNK_BUFFER)] && ($stages + 3) % 2} {
   incr stages
 }
 set step [expr {$run / $stages}]
-# Each node is {x y net stages}, with the number of stages from the mux to it.
+# Each node is {x y net stages length}, with the number of stages and the trunk's length in um from the mux to it.
 set previous $core_net
 set trunk_nodes {}
 for {set k 0} {$k < $stages} {incr k} {
@@ -124,21 +122,24 @@ for {set k 0} {$k < $stages} {incr k} {
   set buffer [trunk_buffer clock_trunk_$k $x $y]
   [$buffer findITerm A] connect $previous
   set previous [[$buffer findITerm Y] getNet]
-  lappend trunk_nodes [list $x $y $previous [expr {$k + 1}]]
+  lappend trunk_nodes [list $x $y $previous [expr {$k + 1}] $distance]
 }
 
 # Two, four and eight taps
 set center [trunk_buffer clock_trunk_center $center_x $channel_y]
 [$center findITerm A] connect $previous
-lappend trunk_nodes [list $center_x $channel_y [[$center findITerm Y] getNet] [expr {$stages + 1}]]
+lappend trunk_nodes [list $center_x $channel_y [[$center findITerm Y] getNet] [expr {$stages + 1}] $run]
 foreach half {0 1} {
   set quad [trunk_buffer clock_trunk_half_$half [lindex $quad_nodes $half] $channel_y]
   [$quad findITerm A] connect [[$center findITerm Y] getNet]
-  lappend trunk_nodes [list [lindex $quad_nodes $half] $channel_y [[$quad findITerm Y] getNet] [expr {$stages + 2}]]
+  set half_length [expr {$run + abs([lindex $quad_nodes $half] - $center_x)}]
+  lappend trunk_nodes [list [lindex $quad_nodes $half] $channel_y [[$quad findITerm Y] getNet] [expr {$stages + 2}] \
+    $half_length]
   foreach p [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set slot [trunk_buffer clock_trunk_slot_$p [lindex $slot_nodes $p] $channel_y]
     [$slot findITerm A] connect [[$quad findITerm Y] getNet]
-    lappend trunk_nodes [list [lindex $slot_nodes $p] $channel_y [[$slot findITerm Y] getNet] [expr {$stages + 3}]]
+    lappend trunk_nodes [list [lindex $slot_nodes $p] $channel_y [[$slot findITerm Y] getNet] [expr {$stages + 3}] \
+      [expr {$half_length + abs([lindex $slot_nodes $p] - [lindex $quad_nodes $half])}]]
     foreach kind {group pair} {
       lassign [dict get $taps $p $kind] gate x y
       $gate swapMaster [$db findMaster $::env(REGIONAL_GATE)]
@@ -160,6 +161,6 @@ foreach node $trunk_nodes {
   [lindex $node 2] setNonDefaultRule $trunk_rule
 }
 $core_net setNonDefaultRule $trunk_rule
-puts [format "Clock trunk: %d stages to the center over %.1f um, nodes at x %s on the channel line at y %.2f um" \
+puts [format "Clock trunk: %d stages to the center over %.1f um, nodes at x %s on the line at y %.2f um" \
   [expr {$stages + 1}] $run [join [lmap x [concat $center_x $quad_nodes $slot_nodes] {format %.1f $x}] ", "] \
   $channel_y]
