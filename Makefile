@@ -100,10 +100,10 @@ endef
 # Views of a hardened level for the level above
 # Each corner's Liberty is written in a session of its own, with that corner alone loaded.
 define views_rules
-$(BUILD)/$(1)/views.inputs: FORCE $(BUILD)/$(1)/$($(1).views_from).odb
+$(BUILD)/$(1)/views.inputs: FORCE $(BUILD)/$(1)/$($(1).views_from).odb $($(1).block_views)
 	@mkdir -p $(BUILD)/$(1)/views
 	@flow/stamp.sh $$@ "$($(1).level) $($(1).views)" flow/views.tcl flow/load.tcl constraints/$(1)_func.sdc \
-	  $(BUILD)/$(1)/$($(1).views_from).odb
+	  $($(1).block_views) $(BUILD)/$(1)/$($(1).views_from).odb $(if $(filter final,$($(1).views_from)),$(BUILD)/$(1)/final.spef)
 
 $(call view_files,$(1)) &: $(BUILD)/$(1)/views.inputs
 	@for corner in SS TT FF; do \

@@ -10,6 +10,46 @@ must do. The ports, registers and their rules are given in the
 Hatchetfish-CANRX interface specification, and the floorplan and budgets in the
 Hatchetfish-CANRX plan.
 
+Figures below name the run record (runs/) or the commit they were measured on.
+Every timing and power figure of the top rests on the kit's abstract SRAM
+models and is an estimate. A figure that only the final sign-off run will give
+is marked *not yet measured*.
+
+Outline and pins
+================
+
+The block is 546.75 x 182.25 um (final DEF of 620e87f, runs/13; the outline is
+fixed by the floorplan script and is the same in later builds). The four groups
+stand in a row along the north edge, and the SRAM band runs under them. Pins
+lie on the die edge on whole routing tracks, as placed by
+flow/canrx/floorplan.tcl:
+
+=====  =====  =======================================  ==========================
+Edge   Layer  Pins                                     Place
+=====  =====  =======================================  ==========================
+North  M5     ``rx<c>_*`` of channels 4p to 4p+3,      Above group p. Each link
+              ``can_rst_n_p`` and ``can_clk_p``        lies within 2 um of the
+                                                       group's own pins of that
+                                                       channel, and
+                                                       ``can_clk_p`` on the
+                                                       track straight above the
+                                                       group's ``can_clk`` pin
+South  M5     AXI4 (362 pins), then ``irq[15:0]``      From 30 to 70 % of the
+                                                       edge, 0.576 um (12 M5
+                                                       tracks) apart, channel by
+                                                       channel (AW, W, B, AR, R)
+                                                       and each bus from bit 0
+West   M4     ``core_clk`` at y = 3.036 um,            Southwest corner
+              ``scan_clk`` at y = 4.524 um
+West   M4     ``core_rst_n``, ``scan_mode``,           y = 6 to 40 um
+              ``scan_en``, ``scan_in``, ``scan_out``
+West   M4     ``cfg_clk``, ``cfg_rst_n``, ``reg_*``    y = 50 to 140 um
+East          None
+=====  =====  =======================================  ==========================
+
+The exact pin rectangles are in the LEF abstract. The supply pins ``VDD`` and
+``VSS`` are described under Power.
+
 Clocks
 ======
 
@@ -32,7 +72,11 @@ engine's clock and that pin from one source with matched delay. The block's
 clock latency limits count from its own pins, so the chip's source latency to
 those pins is outside them.
 
-External timing, counted from the clock at each pin:
+External timing
+---------------
+
+Every budget counts from the clock at the block's registers behind the port,
+taken as the mean arrival of those registers, and not from the clock pin:
 
 =====================  ==========================================
 Interface              Budget outside the block
@@ -43,23 +87,77 @@ AXI4 ``axi_*``         450 ps of 1.111 ns, input and output
 Register port          5.0 ns of 10 ns, input and output
 =====================  ==========================================
 
+For these budgets to hold, the chip's registers on the other side of each
+interface must see their clock edge when the block's port registers do. The
+chip's clock tree therefore balances them to the block's clock pin plus the
+latency below. For example, a host register that captures ``axi_rdata`` must
+be clocked 408.6 ps at SS after the edge at the block's ``core_clk`` pin; if
+it is clocked 50 ps earlier, the host has 50 ps less than its 450 ps.
+
+=============  ==============================  ============  ===============  ===============
+Clock          Reference in the block          SS            TT               FF
+=============  ==============================  ============  ===============  ===============
+``core_clk``   Mean arrival at the top's 535   408.6 ps      not yet          not yet
+               port registers                  (runs/14)     measured         measured
+``cfg_clk``    Mean arrival at the register    not yet       not yet          not yet
+               port bridge                     measured      measured         measured
+``can_clk_p``  Group p's ``can_clk`` pin       not yet       not yet          not yet
+               inside the top                  measured      measured         measured
+=============  ==============================  ============  ===============  ===============
+
+The core_clk figure is sign-off's, on the layout of the clean build of
+9ca7087. There the top's port registers spread 66.0 ps around that mean at SS,
+65.2 ps at TT and 67.1 ps at FF (runs/14), which the chip must count as skew
+on top of its own. The top has no can_clk register, so the link budgets count
+from the groups' clock pins, and the groups' timing models carry the rest of
+their trees. The hand-off constraints (below) state in their header the
+reference pin and arrival of every clock in the build that they came from.
+
+Hand-off constraints
+--------------------
+
+The project's own constraints count each budget from the registers' mean
+arrival through procedures of the sign-off installation, which the chip does
+not have. ``make handoff`` therefore writes, for each level and for the
+``func`` and ``shift`` modes, an SDC in which every budget is a figure
+(flow/handoff_sdc.tcl). For each clock, the arrival at the reference register
+clock pin that the procedures choose is measured with OpenSTA on the level's
+final netlist and SPEF, one corner per session. The late arrival at SS is
+added to every ``-max`` delay and the early arrival at FF to every ``-min``
+delay (taken off for output delays, which count back from the capture edge).
+The files propagate their clocks, so they are meant for the routed level with
+its SPEF.
+
+Each figure is right at the corner where its check is signed off, setup at SS
+and hold at FF. At TT the ``-max`` input delays are pessimistic and the
+``-max`` output delays optimistic by the difference in latency between SS and
+TT, and likewise for the ``-min`` delays at SS. Before the files are handed
+off, each is read again with the final netlist and SPEF in a session in which
+the sign-off installation is hidden, and every port's arrival (inputs) and
+required time (outputs) must equal that under the original constraints to
+0.01 ps, for ``-max`` at SS and ``-min`` at FF.
+
 Resets
 ======
 
 The block has six resets, each active low and asynchronous at its pin:
 ``core_rst_n``, ``cfg_rst_n`` and ``can_rst_n_0`` to ``can_rst_n_3``. Each is
-synchronized inside, so the chip can drive it from any domain. Every clock
-must run while a reset is held, and each reset must be held for at least the
-minimum length below, which the interface specification gives in cycles of
-each clock (section Resets). At the nominal frequencies:
+synchronized inside, so the chip can drive it from any domain. The resets need
+no order. They may be asserted and released alone, together or overlapping in
+any order, and the interface specification gives the effect of each (section
+Resets). Every clock must run while a reset is held, and each reset must be
+held for at least the minimum length below, which the interface specification
+gives in cycles of each clock. At the nominal frequencies:
 
 =================  ===========  ===============================================
 Reset              At least     Set by
 =================  ===========  ===============================================
 ``core_rst_n``     50 ns        4 cycles of every ``can_clk_p`` and 5 cycles of
                                 ``cfg_clk``, which cover 16 ``core_clk`` cycles
-``can_rst_n_<p>``  50 ns        4 cycles of ``can_clk_p``
-``cfg_rst_n``      40 ns        4 cycles of ``cfg_clk``
+``can_rst_n_<p>``  50 ns        4 cycles of ``can_clk_p``, which cover 16
+                                ``core_clk`` cycles
+``cfg_rst_n``      40 ns        4 cycles of ``cfg_clk``, which cover 16
+                                ``core_clk`` cycles
 =================  ===========  ===============================================
 
 A chip that runs a can clock or ``cfg_clk`` slower than nominal lengthens the
@@ -87,6 +185,8 @@ Test
 ===============  ====  =====  ================================================
 Port             Dir   Width  Use
 ===============  ====  =====  ================================================
+``scan_clk``     in    1      Shift clock, 100 MHz, held low outside shift
+                              mode
 ``scan_mode``    in    1      Selects ``scan_clk`` at every clock entry
 ``scan_en``      in    1      Scan shift, also opens every clock gate
 ``scan_in``      in    20     Chain inputs
@@ -95,24 +195,39 @@ Port             Dir   Width  Use
 
 Every flop of the block is a scan flop. In shift mode (``scan_mode`` = 1,
 ``scan_en`` = 1) ``scan_clk`` replaces every clock, and every clock gate is
-open, so all 20 chains shift at 100 MHz. Chains 0 to 2 hold the top's
-core_clk flops, chain 3 its cfg_clk flops, and chain 4+4g+k is chain k of
-group g (chains 0 and 1 on its core_clk tree, 2 and 3 on its can_clk tree). No
-chain crosses a clock tree. Capture uses the functional clocks with
-``scan_mode`` = 0 and ``scan_en`` = 0. Chain lengths are set at scan insertion
-and delivered with the netlist.
+open, so all 20 chains shift at up to 100 MHz. The tester drives the chain
+inputs and samples the chain outputs with 5.0 ns of the 10 ns period on each
+side, and the functional ports keep the same budget in shift mode. Chains 0 to
+2 hold the top's core_clk flops, chain 3 its cfg_clk flops, and chain 4+4g+k
+is chain k of group g (chains 0 and 1 on its core_clk tree, 2 and 3 on its
+can_clk tree). No chain crosses a clock tree. Capture uses the functional
+clocks with ``scan_mode`` = 0 and ``scan_en`` = 0.
+
+The 20 chains hold 30,691 flops, and each shifted through in as many cycles as
+it has flops (final database of 620e87f, runs/13); a group's four chains hold
+6,470 of them (runs/08). The length of each chain is set at scan insertion and
+can be read from the netlist. The state of the block after shift mode is
+undefined until a core reset.
 
 Power
 =====
 
-The block's supply pins are straps on M9, over an M8 and M9 mesh that feeds M7
-straps at the top and the groups' M6 straps. The chip connects its grid to the
-M9 straps. Routing inside the block uses M1 to M7, so the chip can route over
-it on M8 and M9 only between the straps.
+The block's supply pins ``VDD`` and ``VSS`` are M9 straps over the full height,
+1.6 um wide and 1.6 um apart, a pair every 21.6 um (flow/canrx/pdn.tcl). They
+top an M8 and M9 mesh that feeds M7 straps at the top and the groups' M6
+straps. The chip connects its grid to the M9 straps.
 
-The static IR drop of the block stays within 3% of the supply, counted from its
-M9 straps, with 2.0% in the top and 1.0% in the groups. The chip's own drop to
-those straps is outside that figure.
+The static IR drop limit of 3 % of the supply is shared between the levels,
+since their drops add, and counts from the M9 straps. The chip's own drop to
+those straps is outside it.
+
+===========  =====  ==============================================
+Level        Share  Measured
+===========  =====  ==============================================
+canrx_group  1.0 %  0.13 % (sign-off, layout of 143433d, runs/08)
+canrx        2.0 %  0.95 % on VSS and 0.77 % on VDD (sign-off, clean
+                    build of 9ca7087, runs/14), estimate
+===========  =====  ==============================================
 
 ============================================  ============================
 Load, TT                                      Estimate
@@ -124,18 +239,88 @@ Standard cells, idle                          0.51 mW budget, plus the
                                               clock gates' internal power
 ============================================  ============================
 
-The SRAM figures are estimates, because the kit's SRAM models are abstract.
-The standard-cell figures are replaced by the power runs on the routed design.
+Sign-off's power of the whole block in the bench workload at TT is 75.8 mW
+(runs/14), an estimate since it rests on the SRAM models. The standard cells
+of the top take 29.05 mW at full load and 3.92 mW idle (13.49 %, runs/14), and
+a group 4.26 mW and 0.075 mW (1.77 %, runs/08).
+
+Keep-outs and layers
+====================
+
+Signals and clocks inside the block use M1 to M7 (the groups M1 to M6), and
+M8 and M9 carry the block's power mesh. The LEF abstract blocks every layer
+from M1 to M9 over the whole block, so the chip routes no signal over it and
+reaches it only at its edge pins and its M9 supply straps. No layer is left
+free over the block. The chip keeps its own cells and wires out of the
+outline. Inside the block the SRAMs keep 2 um clear of cells and the channels
+between groups and between SRAM slots hold only buffers, but neither shows in
+the abstract.
+
+SRAM models
+===========
+
+The kit's SRAMs (``fakeram_256x128``, ``fakeram7_64x256``) have abstract
+layouts and one typical timing view (clock to ``rd_out`` 218 ps, setup and
+hold 50 ps). The block is timed at every corner with that typical view and a
+10 % derate on the SRAM cells, so every timing figure of the top, its Liberty
+views and its IR drop and power figures are estimates. The kit's model of
+``fakeram_256x128`` ORs writes and it has no model of ``fakeram7_64x256``, so
+the block's testbench uses models of its own. A chip that replaces the SRAMs
+with real macros must time the block again with their views.
 
 Hand-off views
 ==============
 
-The build delivers, for ``canrx`` and for ``canrx_group``: GDS, LEF abstracts,
-Liberty timing models at the SS and FF corners, the gate-level netlist, SPEF and
-the SDC constraints of the ``func`` and ``shift`` modes. It also delivers the
-trunk plan with the measured latency of each of the eight trunk taps and the
-idle power figure split by clock domain. The chip uses the top's views. The
-group's views are needed only to re-time the top flat.
+``make handoff`` gathers the following under build/handoff/LEVEL/, with their
+SHA-256 sums, for ``canrx`` and for ``canrx_group``:
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+``final.gds``              Layout. The top's GDS holds the groups' layout.
+``LEVEL.lef``              Abstract from the routed database
+``LEVEL_slow.lib``,        Timing models at SS, TT and FF from the routed
+``LEVEL_typical.lib``,     database, one corner in each session and without
+``LEVEL_fast.lib``         the ports' driving cells
+``final.v``                Gate-level netlist of the routed level
+``final.spef``             Parasitics of the routed level. ASAP7 has one
+                           extraction rule set, so this one file serves every
+                           corner.
+``LEVEL_func.sdc``,        Constraints of both modes with every budget as a
+``LEVEL_shift.sdc``        figure (see Hand-off constraints)
+=========================  ====================================================
+
+The chip uses the top's views. The group's views are needed only to time the
+top again on its own. The trunk plan with the measured latency of each of the
+eight trunk taps is in the plan (section Trunk measurements), and the idle
+power split by clock domain in the README.
+
+What is not signed off
+======================
+
+The group is signed off (SIGNOFF PASS on the layout of 143433d, runs/08, and
+again in the clean build of 9ca7087, runs/14). The top is not. Its sign-off in
+the clean build of 9ca7087 ended SIGNOFF OPEN (runs/14), with these misses:
+
+- Setup at SS misses by 102.9 ps, and flat timing of the top with the groups'
+  netlists by 115.5 ps. Shift-mode hold inside the groups misses flat by up to
+  61.4 ps at FF.
+- 232 pins are over the slew limit at SS.
+- The core_clk tree misses its targets: the top's registers reach 489.3 ps
+  against 350 ps with 158.5 ps of skew against 80 ps, the trunk taps lie at
+  274.5 to 295.7 ps against the plan's 225 ps, and the top's port registers
+  spread 66.0 ps around their mean against 55.6 ps.
+- The group's core_clk tree takes 185.7 ps from its pin against its 160 ps
+  share, and 74.5 ps of slew at TT at its root net's loads against 60 ps.
+- Sign-off's gate-level simulation of the synthesized top stops at its first
+  register access, a fault of the tool's run; the final netlists pass every
+  test.
+
+The group's Liberty views are written in a session that extracts the routed
+database anew, and the timer there reads no wire parasitics from that
+extraction. The top's own timing through the group models is therefore
+optimistic, and flat timing with the groups' netlists and SPEF is the figure
+to trust. The top's views read its SPEF and are not affected.
 
 Software
 ========
