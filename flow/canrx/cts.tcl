@@ -124,10 +124,11 @@ if {$::env(COLUMN_PITCH) ne ""} {
 # core_clk trunk
 source flow/canrx/trunk.tcl
 
-# A branch hung on a trunk node through one pad buffer halfway to it. The node is the one that reaches the branch
-# first, counting a um of branch wire, driven by pads, as twice a um of trunk. With an inverter trunk only the
+# A branch hung on the nearest trunk node through one pad buffer halfway to it. With an inverter trunk only the
 # nodes behind an even number of stages carry the clock upright. The branches of a node hang on one root buffer
-# beside it, so that the trunk net carries a single extra input. Returns the pad.
+# beside it, so that the trunk net carries a single extra input. Choosing the node that reaches a branch first
+# instead drew 27 branches onto the center node's root buffer (125 fF), and its registers then spread over
+# 160 ps. Returns the pad.
 proc hang_on_trunk {name branch} {
   lassign $branch x y input
   set inverting [string match INV* $::env(TRUNK_BUFFER)]
@@ -135,7 +136,7 @@ proc hang_on_trunk {name branch} {
   set best 1e9
   foreach node $::trunk_nodes {
     if {$inverting && [lindex $node 3] % 2} continue
-    set cost [expr {[lindex $node 4] + 2.0 * (abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y))}]
+    set cost [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
     if {$cost < $best} {
       set best $cost
       set nearest $node
@@ -375,8 +376,8 @@ report_trunk tree
 # Every branch of the top's registers, free or behind a regional gate, starts with a pad buffer. While the mean of
 # a branch's registers lies more than half a pad's delay before CLOCK_TARGET_PS at SS, more pads go in front, up to
 # four a pass and each halfway to the driver above, so the registers that face a group land in their window and the
-# rest of the top stays with them. A branch more than a pad late loses its first pad, and a branch on a root buffer
-# its last one too.
+# rest of the top stays with them. A branch more than a pad late loses its first pad, but never its last: without
+# it a far branch hung on its root buffer over an unbuffered wire (130 ps at FF).
 set target [expr {$::env(CLOCK_TARGET_PS) * 1e-12}]
 set half_pad [expr {$::env(CLOCK_PAD_PS) * 0.5e-12}]
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -390,23 +391,16 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   dict for {hook times} [arrivals_by core_clk $firsts] {
     set short [expr {$target - [mean $times]}]
     set pads [dict get $hooks $hook]
-    if {-$short > 2 * $half_pad && ([llength $pads] > 1 || ![regexp {^(group|pair)_\d+$} $hook])} {
+    if {-$short > 2 * $half_pad && [llength $pads] > 1} {
       set first [lindex $pads 0]
       set net [[$first findITerm A] getNet]
+      set input [[lindex $pads 1] findITerm A]
+      $input disconnect
+      $input connect $net
       set output [[$first findITerm Y] getNet]
-      foreach term [$output getITerms] {
-        if {[$term isInputSignal]} {
-          $term disconnect
-          $term connect $net
-        }
-      }
       odb::dbInst_destroy $first
       odb::dbNet_destroy $output
-      if {[llength $pads] > 1} {
-        dict set hooks $hook [lrange $pads 1 end]
-      } else {
-        dict unset hooks $hook
-      }
+      dict set hooks $hook [lrange $pads 1 end]
       incr removed
       continue
     }
