@@ -221,90 +221,107 @@ pin and the group. In shift mode every clock gate is opened by ``scan_en``.
 Core clock trunk
 ----------------
 
-The core_clk trunk is an H-tree of inverters. It leaves the root mux
-at the southwest corner, runs north along the west end, turns east into the
-channel under the groups and follows the channel to the center node, where it
-splits into two, four and eight taps. The center node, the two half nodes and
-the four slot nodes all lie on the channel line. Each slot node stands between
-its two gates, at the point where both are equally far away: the group gate in
-the channel right under the group's core_clk pin and the pair gate in the pair
-column a few rows under the banks' clock pins. Every tap therefore sees the same
-cells and the same wire at each level, about 386 um to the center, 116 um and
-58 um through the next two levels and 19 um to the gate, 579 um in all.
+The core_clk trunk is an H-tree of SLVT inverters (INVx13) on M6 and M7 with
+double spacing. It leaves the root mux at the southwest corner, runs north
+along the west end to the channel under the groups (y = 102.2 um) and follows
+the channel east to the center node, where it splits into two half nodes and
+four slot nodes on the same line. Each slot node stands between its two
+regional gates, where both are equally far: the group gate in the channel
+right under the group's core_clk pin and the pair gate in the pair column a
+few rows under the banks' clock pins. The eight regional gates are the eight
+taps. The run to the center is 380 um with six inverters up to and including
+the center node, and two more stages lead to each slot, so every tap sees the
+clock upright after about 580 um of trunk.
 
-The trunk's stages are SLVT inverters (INVx13), one every 100 um or less, six
-of them up to and including the center node and two more to each tap, eight in
-all, so the clock reaches every gate upright. The nodes behind an even number
-of inverters (the second and fourth on the run, the center and the slots)
-carry the clock upright, and only those take branches. On these wires an inverter takes about half the delay of a
-buffer. The wrapper's AO22 root mux takes the SLVT x2 size in the layout. The
-kit allows M6 and M7 wires only at 1, 5 and 9 times the minimum width, and
-extraction gave a 0.16 um trunk wire the same 12 ohm per um as a minimum one,
-so the trunk keeps the minimum width and takes double spacing (0.064 um). A
-trunk routed alone on M6 and M7 had no router violation. The clock nets above
-the leaves are held to M6 and M7 from the floorplan on (``canrx.clock_layers``).
-With M4 to M7 open to them the router had put the trunk on M4 and M5, and
-extraction then placed the taps about 130 ps later than the tree stage did
-(runs/13). The
-regional gates are SLVT ICGx5 cells. Top flops outside the regional gates hang
-on branches of the same trunk: each branch starts with a pad buffer at the
-nearest upright trunk node, and pads are added until the branch's registers
-land at the common target.
+**Wire model.** The clock-tree stage estimates every clock wire at 16 ohm and
+0.16 fF per um (``CLOCK_WIRE_RC``). We fitted these figures on the final
+layout of the clean build of 9ca7087 (runs/16), where extraction gives the
+trunk nets 14 to 24 ohm per um with their vias and 0.10 to 0.16 fF per um. On
+that layout the estimate puts the taps at 278.0 to 291.6 ps at SS against
+274.5 to 295.7 ps extracted, the group pins at 301.8 to 318.5 ps against 298.7
+to 320.1 ps, and the mean top register at 404.0 ps against 408.6 ps. The old
+estimate (12 ohm and 0.11 fF per um) put the same taps at 220 to 231 ps, which
+is why every pad built on it landed 55 to 80 ps late. The shift-mode stage
+uses the same estimate for the scan clock.
 
-Below each gate the top's registers get pads, mids and leaves. A group gate
-drives its group's core_clk pin and one pad. A pair gate drives one pad and one
-buffer for the clock pins of its two banks, so the banks lead their input
-registers by about 60 ps and the 50 ps hold of the fakeram inputs needs no hold
-buffers there. The filter RAMs stay on their register leaves, since an earlier
+**Stage spacing.** An INVx13 at SS has an input capacitance of 7.45 fF and
+drives 0.354 ps per fF, with about 8 ps of intrinsic delay at the trunk's
+slews. For a stage of length L um on these wires the delay is about
+8 + 0.354 (0.16 L + 7.45) + 0.38 x 2.56e-3 L^2 + 0.69 x 16e-3 L x 7.45 ps. The
+delay per um is least near L = 105 um (0.342 ps per um), stays within 3% of
+that from 76 to 126 um, and rises to 0.39 ps per um at 54 um. The trunk keeps
+one inverter every 100 um or less (``TRUNK_SEGMENT``), which gives five steps
+of 76 um on the run to the center. The center-to-half step is 116 um without
+a repeater, since one more stage on each leg would invert the taps. The taps
+therefore cannot see the clock much before 580 x 0.34 + 45 ps (root mux) =
+242 ps at SS, and the branching at the center and half nodes adds about 30 ps.
+
+**Branches.** Top registers outside the regional gates hang on the trunk in
+branches. A branch hangs on the upright node nearest to it, counting half a um
+for each um of trunk from the mux to the node, so that a branch under the
+center takes the center node rather than a slot node two stages later. The
+branches of a node hang on root buffers beside it, eight to a root, so a
+trunk net carries only its next stages and a few extra inputs. Each branch
+starts with a pad buffer halfway to its root, and pads are added until the
+branch's registers land at the 340 ps target at SS, so that the earliest
+registers come within 80 ps of the latest. A branch more than a pad late
+loses its first pad but never its last. A local gate from synthesis drives its
+leaves through one buffer of the branch cell wherever it has more than two
+leaves or they spread wider than one leaf, since an ICGx5 that drove 13 leaves
+had 141 ps of clock slew at SS. Only the trunk, the root buffers' nets and the
+regional gates' nets take double spacing. With it on every pad, branch, mid
+and scan clock net as well, global routing needed 18 extra passes to clear its
+overflow, against 11 to 12 with the smaller set (runs/15, runs/16).
+
+**Below the gates.** A group gate drives its group's core_clk pin and one pad
+buffer for the top's own registers behind it. A pair gate drives one pad
+buffer and one buffer for the clock pins of its two banks, so the banks lead
+their input registers by 30 to 60 ps at SS. The lead shrinks at FF, and the
+hold repair at FF covers the 50 ps hold of the fakeram inputs wherever it
+falls short. The filter RAMs stay on their register leaves, since an earlier
 RAM clock would bring ``flt_rdata`` into the group before its 80 ps hold
-budget.
+budget. Mids more than 60 um from their gate (``GATE_REACH``) go behind a copy
+of the gate at their center, which shares the gate's enable and test enable
+and hangs on the trunk like a free branch. A copy is not a tap: its registers
+are top registers, padded to the same target as the rest. Placement puts the
+crossbar's input buffers and the pair read registers up to 250 um from their
+gates, towards the read merge at the center. Moving them into their gates'
+columns met the latency limit but overflowed global routing (runs/13), so the
+registers stay where placement puts them and the copies reach them.
 
-Placement draws the pair read registers and the groups' input buffers up to
-250 um from their gates' taps towards the read merge at the center. Driven
-from the taps, the trees below the gates reached the farthest of them at up to
-436 ps at SS, over the 350 ps limit. Moving each gate's registers into its
-column (flow/canrx/columns.tcl, ``COLUMN_PITCH``) brought every gated branch to
-316 to 346 ps, but global routing then did not clear its overflow. The
-registers therefore stay where placement puts them, and the clock goes to
-them: a gate's mids within 60 um of its tap (``GATE_REACH``) stay on the gate,
-and the farther ones are split into branch clusters of up to ten mids within
-60 um, each behind a copy of the gate at its center. A copy has the gate's
-enable and test enable, so it opens and closes with it; it hangs on the
-nearest upright trunk node through a pad, like a free-running branch, and the
-pads bring it to the common target of 330 ps at SS. The eight gates on the taps still drive
-the group pins and the bank clock pins, and keep the registers near them. On
-the first placement with copies, 23 copies took 1,048 of the 2,892 gated
-registers, and every branch's registers lay at 316 to 348 ps at SS on the tree
-stage's wire estimate.
+**A trunk through the SRAM band.** A line through the middle of the band (y =
+54.96 um) would shorten every tap's trunk by 47 um, and on the estimate it put
+the taps at 252 to 258 ps and the top registers at 281 to 382 ps. Global
+routing, however, took the center node's net 50 um south and back around the
+M6 that the signals crossing the banks fill, since the banks block M1 to M4,
+and the taps came at 324 to 331 ps (runs/16). The trunk therefore stays in the
+channel, whose M6 the groups' abstracts leave free.
 
-Latency split at SS, from the core_clk pin, as built on the clock-tree stage's
-wire estimate in runs/11 (the routed figures are in the tables of trunk
-measurements below, and a tree that meets the split on its estimate is
-recorded in runs/13):
+Latency split from the core_clk pin, with the clock-tree stage's figures on
+the new wire model for the placement of 9ca7087 (runs/16). Global-route and
+extracted figures are in the trunk measurements below.
 
-=====================================  ========  ==============================
-Segment                                Budget    Built
-=====================================  ========  ==============================
-Pin to each of the eight taps          225 ps    213 to 219 ps, spread 5.5 ps
-Regional gate, clock pin to gated      30 ps     22 to 24 ps (ICGx5 SLVT)
-clock
-Tap to a free-running top flop or      115 ps    Top registers at 280 to 396 ps,
-top flop behind a gate                           mean 330 ps, with gate copies
-                                                 (runs/11)
-Pair gate to the bank clock pins                 275 to 282 ps, about 60 ps
-                                                 before the bank registers
-Group gate to the group's clock pin    30 ps     236 to 241 ps at the pins
-Group clock pin to group flops         160 ps    139 to 190 ps in the group,
-                                                 143 to 154 ps at its port
-                                                 registers
-Top registers facing a group           320 to    318 to 397 ps, mean 339 ps
-(crossbar inputs, CSR, filter RAM      345 ps
-port, gate control)
-=====================================  ========  ==============================
+=======================================  ===========  ===========  ===========  ===========
+Segment                                  Budget, SS   Built, SS    Budget, FF   Built, FF
+=======================================  ===========  ===========  ===========  ===========
+Pin to each of the eight taps            275 ps       TAPSS        215 ps       TAPFF
+Spread of the taps                       40 ps        SPRSS        40 ps        SPRFF
+Group core_clk pins                      305 ps       GRPSS        235 ps       GRPFF
+Group pin to group flops                 160 ps       see the      120 ps       see the
+                                                      group                     group
+Top flops and SRAM clock pins            270 to       REGSS        200 to       REGFF
+                                         350 ps                    260 ps
+Skew of the top's registers              80 ps        SKWSS        80 ps        SKWFF
+=======================================  ===========  ===========  ===========  ===========
 
-The group's port registers therefore sit about 379 to 395 ps from the pin. The
-skew limit is 80 ps within the top and within each group. The group's port
-registers are never behind a synthesized local ICGx1 inside the group.
+The top's registers miss the 350 ps limit by about 100 ps at SS on the
+estimate. The latest are the AXI4 read buffer and the pair read registers,
+whose clock passes a tap at about 270 ps, a gate, a pad, a branch or mid
+buffer and a leaf. With the taps no earlier than about 270 ps on routed wires,
+a register behind a gate, one buffer and a leaf lands near 365 ps at best, so
+the limit lies below the floor of this trunk and floorplan. This is the third
+attempt at it, after the plan's first split (runs/14) and the trials of
+runs/15, and the miss stays in signoff/pending with its best figure.
 
 Regional gates
 --------------
@@ -339,14 +356,15 @@ gate levels deep, of register outputs, and every such register runs on the
 free-running clock or behind a gate that is open whenever the term can change.
 Each gate closes only when every register behind it is empty of work.
 
-The enable is launched by leaf flops at 320 to 415 ps and captured at a gate
-near 225 ps. It has 1111 - 190 - 33 - 30 = 858 ps (period, late launch,
-setup uncertainty, ICG setup) before derates. The 5% OCV derates take about
-21 ps from the 415 ps launch path and 11 ps from the 225 ps capture path,
-which leaves about 826 ps for clock to output, wire and the two gate levels.
-An ICGx1 in the group's path would launch ``busy`` up to 150 ps later, which
-still leaves about 670 ps. Each gate is placed beside the registers that feed
-its enable.
+The enable is launched by leaf flops at 281 to 382 ps and captured at a gate
+at 252 to 258 ps (SS, clock-tree estimate). It has 1111 - 130 - 33 - 30 = 918
+ps (period, late launch, setup uncertainty, ICG setup) before derates. The 5%
+OCV derates take about 19 ps from the 382 ps launch path and 13 ps from the
+252 ps capture path, which leaves about 886 ps for clock to output, wire and the
+two gate levels. A copy of a gate captures at its own arrival, up to 330 ps,
+which only adds to that margin. An ICGx1 in the group's path would launch
+``busy`` up to 150 ps later, which still leaves about 730 ps. Each gate is
+placed beside the registers that feed its enable.
 
 Wake
 ----
@@ -410,9 +428,10 @@ their own muxes, about 200 to 250 ps earlier at SS. Shift mode times the
 crossings between these trees as paths of one clock: inside a group the gap
 between its two clock pins fell on every path between its can_clk and core_clk
 registers (flat hold -175 ps on a development tree), and at the top the
-bridge's hold buffers then broke its crossings' functional 1111 ps bound. Sign-off times D-pin hold in shift mode, since the
-cell library puts no scan-enable condition on it, and the flow repairs it
-rather than excluding it. The
+bridge's hold buffers then broke its crossings' functional 1111 ps bound. Sign-off times D-pin hold in shift mode. The SDFH cells' Liberty gives the D
+pin's setup and hold three arcs each: two with the conditions ``!SE * SI`` and
+``!SE * !SI`` and one with no condition, and the last applies with ``scan_en``
+high. The flow therefore repairs these paths rather than excluding them. The
 shift-mode stage (flow/canrx/shift_hold.tcl) therefore puts SLVT delay buffers
 in front of the scan input of each can mux and of the cfg mux, until the gap
 to the core_clk side summed over SS and FF is under 8 ps. The buffers speed up

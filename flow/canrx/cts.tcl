@@ -124,11 +124,11 @@ if {$::env(COLUMN_PITCH) ne ""} {
 # core_clk trunk
 source flow/canrx/trunk.tcl
 
-# A branch hung on the nearest trunk node through one pad buffer halfway to it. With an inverter trunk only the
-# nodes behind an even number of stages carry the clock upright. The branches of a node hang on one root buffer
-# beside it, so that the trunk net carries a single extra input. Choosing the node that reaches a branch first
-# instead drew 27 branches onto the center node's root buffer (125 fF), and its registers then spread over
-# 160 ps. Returns the pad.
+# A branch hung on a trunk node through one pad buffer halfway to it. The node is the nearest, counting half a um
+# for each um of trunk from the mux to it, so that a branch under the center takes the center node and not a
+# slot node two stages later. With an inverter trunk only the nodes behind an even number of stages carry the
+# clock upright. The branches of a node hang on root buffers beside it, eight to a root, so that the trunk net
+# carries few extra inputs: 27 branches on one root buffer made 125 fF. Returns the pad.
 proc hang_on_trunk {name branch} {
   lassign $branch x y input
   set inverting [string match INV* $::env(TRUNK_BUFFER)]
@@ -136,24 +136,28 @@ proc hang_on_trunk {name branch} {
   set best 1e9
   foreach node $::trunk_nodes {
     if {$inverting && [lindex $node 3] % 2} continue
-    set cost [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    set cost [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y) + 0.5 * [lindex $node 4]}]
     if {$cost < $best} {
       set best $cost
       set nearest $node
     }
   }
   lassign $nearest node_x node_y node_net
-  if {![dict exists $::node_roots $node_net]} {
-    set root [drive_loads clock_root_[dict size $::node_roots] $::branch_master {} [list $node_x $node_y]]
+  if {![dict exists $::node_roots $node_net] || [dict get $::node_pads $node_net] == 8} {
+    set root [drive_loads clock_root_[incr ::root_count] $::branch_master {} [list $node_x $node_y]]
     [lindex $root 2] connect $node_net
     dict set ::node_roots $node_net [[[lindex $root 2] getInst] findITerm Y]
+    dict set ::node_pads $node_net 0
   }
+  dict incr ::node_pads $node_net
   set pad [drive_loads $name $::pad_master [list $branch] \
     [list [expr {($x + $node_x) / 2}] [expr {($y + $node_y) / 2}]]]
   [lindex $pad 2] connect [[dict get $::node_roots $node_net] getNet]
   return [[lindex $pad 2] getInst]
 }
 set node_roots {}
+set node_pads {}
+set root_count 0
 
 # Trees under the regional gates
 # A group gate drives its group's core_clk pin and one pad buffer, which feeds the mid buffers of the top's own
