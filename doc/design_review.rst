@@ -4,7 +4,10 @@ Hatchetfish-CANRX design review
 
 The plan was reviewed against the requirements before design work began,
 again after its first revision, and once more after the first round of RTL,
-testbench, protocol models and flow had changed it. Each row gives a case that
+testbench, protocol models and flow had changed it. The core_clk plan was
+reviewed again on its own after its third revision (wire model, branches and
+latency split), from the requirements and the plan alone; the last twelve rows
+come from that review. Each row gives a case that
 failed on the plan as it then stood, its severity, the fix that the plan and
 the interface specification now carry, and the bench test or flow run that
 covers it. Bench tests are named by the testbench's ``test`` argument. Where
@@ -396,8 +399,9 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
        ``scan_en`` is high.
      - Low
      - The plan says that sign-off times D-pin hold in shift mode, since the
-       cell library puts no scan-enable condition on it, and that the delay
-       buffers avoid an exception.
+       SDFH cells' Liberty gives the D pin a hold arc with no condition beside
+       the two conditioned on ``!SE``, and that the delay buffers avoid an
+       exception.
      - None
    * - Mode of the insertion limits
      - In shift mode the can and cfg trees lie 350 ps and more after scan_clk
@@ -419,3 +423,102 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - The regional gates section says that a copy is a copy of one logical
        gate and opens with it.
      - None
+   * - Top registers miss 350 ps on the revised split
+     - On the clock-tree stage's estimate the top's registers lay at 280.9 to
+       382.0 ps at SS, 2,439 of 4,724 over the limit, behind taps at 252 to
+       258 ps and a gate, a pad, a mid and a leaf. The split's budget row
+       claimed 270 to 350 ps.
+     - High
+     - The plan derives the floor (taps near 270 ps on routed wires, about
+       95 ps for a gate, one buffer and a leaf) and states the miss. This is
+       the third attempt at the limit, which stays in the pending list with
+       its best figure.
+     - Clock-tree stage trials (runs/16); clean build of 2a09a3b (runs/17)
+   * - Skew within the top over 80 ps
+     - 382.0 - 280.9 = 101.1 ps at SS on the estimate, and the plan did not
+       check it.
+     - High
+     - The pad target rises from 330 to 340 ps so that early branches come
+       within 80 ps of the late ones, branches hang eight to a root buffer,
+       and the split table has a skew row. The tree stage gave 99.9 ps at SS
+       and 75.5 ps at FF on its estimate, so the limit is still missed at SS.
+     - Clock-tree stage trials (runs/16); top-clocks in runs/17
+   * - A 25 ps window between the group's two scan clock pins
+     - The balance by the sum of the SS and FF gaps leaves the can_clk pin up
+       to 28 ps late at SS and 25 ps early at FF, and the group was hardened
+       with both pins at the same time. Shift-mode hold between its can_clk
+       and core_clk registers then fails inside the group by 15 to 28 ps,
+       out of reach of the top's repair.
+     - High
+     - The group's shift-mode constraints keep 30 ps more hold between
+       scan_clk_can and scan_clk_core, so the group's own hold repair covers
+       the window, and the top's shift-mode stage balances on the fitted wire
+       model. Run on the old group, the new constraint read -17.8 ps of hold
+       at FF.
+     - Group sign-off and flat timing in shift mode (runs/17)
+   * - Bank input hold at FF rests on an unbudgeted lead
+     - The fakeram inputs need 50 ps of hold at every corner. At FF the bank
+       clock pins lead their latest registers by at most 31 ps, and a launch
+       from an LVT flop with a 10 ps lead misses by 10 to 31 ps.
+     - Medium
+     - The plan no longer counts on the lead alone: the hold repair at FF
+       covers the fakeram inputs where the lead falls short.
+     - Hold at FF in the clean build (runs/17)
+   * - Top port registers over 100 ps from the group's
+     - Registers on free branches padded to 330 ps face the group's port
+       registers at 424 to 439 ps, 94 to 109 ps apart.
+     - Medium
+     - The pad target is 340 ps, and the project's clock check measures every
+       top and group port register pair.
+     - top-clocks in runs/17
+   * - Gate copies read as taps
+     - A copy hung on the trunk and padded like a branch would arrive up to
+       78 ps after the taps, outside their 40 ps window, and its registers
+       would land late.
+     - Medium
+     - The plan says that a copy is not a tap: its registers are top
+       registers, padded to the common target. Its enable meets setup at its
+       own arrival, and the final report lists every copy's enable slack.
+     - Final report of the clean build (runs/17)
+   * - ICG setup taken at FF
+     - The enable budget used 30 ps of ICG setup, where the ICGx1 and ICGx5
+       need 55 to 72 ps at SS.
+     - Low
+     - The plan uses 66 ps at SS, which leaves about 854 ps.
+     - None
+   * - Stage arithmetic
+     - Six stages of 63 um do not make 315 um, and the formula gives 0.388 ps
+       per um at 54 um.
+     - Low
+     - Corrected in the plan for the channel trunk as built: five steps of
+       76 um to the center, 0.39 ps per um at 54 um.
+     - None
+   * - The center-to-half step breaks the segment limit
+     - The center node drives 116 um to each half node without a repeater,
+       with about 80 ps of slew at its far end, and the plan gave no clock
+       slew limit.
+     - Low
+     - The plan states the step and why it has no repeater (one more stage
+       on each leg would invert the taps). The limit is the constraints' max
+       transition at SS and sign-off's 60 ps at TT, and the clock checks
+       measure both.
+     - top-clocks in runs/17
+   * - Slot nodes on SRAMs
+     - On the band line the slot nodes and several trunk inverters fell
+       inside banks and filter RAMs, so legalization moved them about 7 um.
+     - Low
+     - The trunk stays on the channel line, where no macro lies.
+     - Clock-tree stage trials (runs/16)
+   * - Stale trunk figures
+     - The trunk measurements still described the old wire estimate as the
+       extracted figure and the 225 ps budget.
+     - Low
+     - The section now gives the fitted model and the clean build's figures.
+     - None
+   * - Enable hold at a copy
+     - A copy later than its gate loses hold margin on the enable: about
+       +7 ps at FF without pessimism removal for a copy at 241 ps.
+     - Low
+     - The enable's hold is repaired like any other path, and the final report
+       lists it for every gate and copy.
+     - Final report of the clean build (runs/17)

@@ -356,15 +356,18 @@ gate levels deep, of register outputs, and every such register runs on the
 free-running clock or behind a gate that is open whenever the term can change.
 Each gate closes only when every register behind it is empty of work.
 
-The enable is launched by leaf flops at 281 to 382 ps and captured at a gate
-at 252 to 258 ps (SS, clock-tree estimate). It has 1111 - 130 - 33 - 30 = 918
-ps (period, late launch, setup uncertainty, ICG setup) before derates. The 5%
-OCV derates take about 19 ps from the 382 ps launch path and 13 ps from the
-252 ps capture path, which leaves about 886 ps for clock to output, wire and the
-two gate levels. A copy of a gate captures at its own arrival, up to 330 ps,
-which only adds to that margin. An ICGx1 in the group's path would launch
-``busy`` up to 150 ps later, which still leaves about 730 ps. Each gate is
-placed beside the registers that feed its enable.
+The enable is launched by leaf flops at 302 to 401 ps and captured at a gate
+at about 277 ps (SS, clock-tree estimate, runs/16). It has 1111 - 124 - 33 - 66
+= 888 ps (period, late launch, setup uncertainty, ICG setup at SS) before
+derates. The 5% OCV derates take about 20 ps from the 401 ps launch path and
+14 ps from the 277 ps capture path, which leaves about 854 ps for clock to
+output, wire and the two gate levels. A copy of a gate captures at its own
+arrival, later than the gate, which adds to that margin for setup and takes
+from it for hold, so the enable's hold at FF is repaired like any other path.
+The final report lists the enable slack of every gate and copy at SS and FF. An
+ICGx1 in the group's path would launch ``busy`` up to 150 ps later, which still
+leaves about 700 ps. Each gate is placed beside the registers that feed its
+enable.
 
 Wake
 ----
