@@ -35,6 +35,8 @@ Run   Tree                          Level                  Stage         WNS (ps
 14    9ca7087, clean clone          canrx                  routed        -46.4      -3,070    -13.4 (FF) 0         0      n/a          14
 14    9ca7087, clean clone          canrx                  sign-off      -102.9     -182.4    +12.0 (FF) 0         0      n/a          14
 15    9ca7087, trial tree           canrx                  global route  +10.0      0         +6.6 (FF)  0         n/a    n/a          15
+16    c93f805, trial 1 (band line)  canrx                  global route  +0.2       0         -1.7 (FF)  0         n/a    n/a          16
+16    2a09a3b, trial 4              canrx                  global route  +10.3      0         -5.7 (FF)  0         n/a    n/a          16
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
@@ -50,3 +52,6 @@ Run 14 is ``make signoff`` in a clean clone of 9ca7087: both levels from an empt
 signed off again with the same figures, the top's route (the routed row is the extraction before the ECO
 passes) and the top's sign-off run. Run 15 is a trial of the top's clock tree from the same placement,
 stopped after global routing; its changes are not in the flow.
+Run 16 holds trials of the top's tree stage for the third clock plan from the placement of 9ca7087, with the
+group views of 9ca7087: trial 1 with the trunk through the SRAM band, stopped after global routing, and
+trial 4, the flow's tree of 2a09a3b, taken through global routing.
