@@ -28,6 +28,16 @@ from 143433d and the clean builds, the top from the clean build of 9ca7087 unles
 later commits change only documents, records and the rule of the pictures. CI (`.ci/run`, which runs
 `make ci`) passed on a clean clone of commit fdb0fc5 in 9 min 45 s with an empty HOME and build folder.
 
+Commits c93f805 to 2a09a3b change the flow after runs/14, from the trials recorded in runs/16: the tree stage's
+clock wire estimate is fitted on extraction (16 ohm and 0.16 fF per um), the top's branches hang on root buffers
+beside the trunk's nodes, the tree stage repeats exactly from the same inputs, the ECO's slew repair sizes the
+buffers it makes for their wires, repeaters go on nets over 160 um at global route, the Liberty views of both
+levels read their routed SPEF (the group's views had been written without wires), the group's shift mode keeps
+30 ps more hold between its two scan clocks, `make handoff` writes constraints with every budget as a figure,
+and `make signoff` fails unless both verdicts are SIGNOFF PASS. On global routing the new tree puts the top's
+registers at 341.7 to 442.7 ps at SS, against 321.1 to 495.0 ps in runs/14. The figures below stay those of
+runs/14 until a clean build of the new flow is recorded.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
