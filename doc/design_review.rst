@@ -450,12 +450,13 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
        and core_clk registers then fails inside the group by 15 to 28 ps,
        out of reach of the top's repair.
      - High
-     - The group's shift-mode constraints keep 30 ps more hold between
-       scan_clk_can and scan_clk_core, so the group's own hold repair covers
-       the window, and the top's shift-mode stage balances on the fitted wire
-       model. Run on the old group, the new constraint read -17.8 ps of hold
-       at FF.
-     - Group sign-off and flat timing in shift mode (runs/17)
+     - The top's shift-mode stage balances on the fitted wire model, which
+       left the gaps within 6 to 25 ps at SS and 10 to 17 ps at FF on global
+       routing. Constraints that keep 30 ps more hold between the group's two
+       scan clocks (-17.8 ps at FF on the old group) were built once and taken
+       out again: the group's ECO route then stopped on a pin without access.
+       Open until the group's ECO route can step round such a pin.
+     - Flat timing in shift mode (runs/17)
    * - Bank input hold at FF rests on an unbudgeted lead
      - The fakeram inputs need 50 ps of hold at every corner. At FF the bank
        clock pins lead their latest registers by at most 31 ps, and a launch

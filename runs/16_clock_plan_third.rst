@@ -153,8 +153,12 @@ one with no condition, which applies with ``scan_en`` high. Shift-mode hold at t
 the clean build's extraction the balance at the can muxes left group 0's can_clk pin 25 ps late at SS and 25 ps
 early at FF, since the delay buffers speed up more from SS to FF than the half-wire trunk. Balancing again on
 the extraction could not close both corners and took 30 minutes for two groups, so it is not in the flow.
-The group's shift-mode constraints keep 30 ps more hold between its two scan clocks instead; read on the
-group of 9ca7087, that constraint gives -17.8 ps of hold at FF, which the group's own repair now covers.
+Constraints that keep 30 ps more hold between the group's two scan clocks read -17.8 ps of hold at FF on the
+group of 9ca7087. Built into the group (commit 30f742e), they moved its shift-mode hold buffers and so its
+placement, and the functional ECO's detailed route then stopped with ``DRT-1231 Pin
+u_store.ack_stage3_fill[8]/SE does not have access point``; the group's ECO retries in the same session, and a
+build with another tree that stopped on the same pin stayed at 408 violations for 64 passes. The constraints
+were taken out again (e182e55), and the group's layout stays that of 9ca7087.
 
 Gate-level simulation
 ---------------------
