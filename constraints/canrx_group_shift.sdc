@@ -7,6 +7,11 @@ create_clock -name scan_clk_can -period 10000 [get_ports can_clk]
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk_core scan_clk_can}]
 set_clock_uncertainty -hold 10 [get_clocks {scan_clk_core scan_clk_can}]
 
+# The top balances scan_clk at the two pins by the sum of the gaps at SS and FF, which leaves the can_clk pin up to
+# 28 ps late at SS and up to 25 ps early at FF. Hold between the two clocks therefore keeps 30 ps more.
+set_clock_uncertainty -hold 40 -from [get_clocks scan_clk_can] -to [get_clocks scan_clk_core]
+set_clock_uncertainty -hold 40 -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_can]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

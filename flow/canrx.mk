@@ -99,8 +99,8 @@ canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_M
   ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 canrx.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx.eco)
 canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=final $(canrx.eco)
-canrx.eco_func.sources = flow/canrx/eco_route.tcl flow/canrx/eco_write.tcl
-canrx.eco_shift.sources = flow/canrx/eco_route.tcl flow/canrx/eco_write.tcl
+canrx.eco_func.sources = flow/eco_route.tcl flow/eco_write.tcl
+canrx.eco_shift.sources = flow/eco_route.tcl flow/eco_write.tcl
 
 # Final figures, with the trunk's taps at each corner
 canrx.finish = CORNERS='SS TT FF' $(canrx.threads)

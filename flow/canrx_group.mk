@@ -66,6 +66,8 @@ canrx_group.eco = SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE_SETUP_MARGIN=10 R
   $(canrx_group.shift_budgets)
 canrx_group.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx_group.eco)
 canrx_group.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=final $(canrx_group.eco)
+canrx_group.eco_func.sources = flow/eco_route.tcl flow/eco_write.tcl
+canrx_group.eco_shift.sources = flow/eco_route.tcl flow/eco_write.tcl
 
 # Final figures, with the typical corner for the clock slew
 canrx_group.finish = CORNERS='SS TT FF'

@@ -81,58 +81,31 @@ if {$repair_setup || $worst_hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
   global_connect
   check_placement -verbose
 
-  # Detailed route of the unrouted nets
-  # The router can stop with DRT-1231 on a pin beside a new buffer whose net was not touched. The nets of such a
-  # cell lose their wires too, and the route runs again.
+  # Detailed route in sessions of their own
+  # The router can stop with DRT-1231 on a pin beside the new cells, and a second start in the same session
+  # stayed at 408 violations for 64 passes. Each start therefore runs in a session of its own from the database
+  # written here, and after such a stop the next start moves the cells named aside and clears room around them
+  # (flow/eco_route.tcl).
+  write_db $out/eco_${mode}_placed.odb
+  set ::env(ECO_PLACED) $out/eco_${mode}_placed.odb
+  set blocked {}
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/eco_${mode}_drc.rpt -verbose 1} message]
-    set text [utl::redirectStringEnd]
-    puts $text
-    if {!$failed} break
-    set blocked [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text]
-    if {![llength $blocked] || $attempt == 3} {
-      error $message
+    set ::env(ECO_BLOCKED) $blocked
+    file delete $out/eco_${mode}_blocked.txt
+    flush stdout
+    if {![catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr}]} {
+      exit 0
     }
-    global_route -start_incremental
-    foreach {match name} $blocked {
-      foreach term [[$block findInst $name] getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "Routed again for pin access: $name"
+    if {![file exists $out/eco_${mode}_blocked.txt]} {
+      error "the ECO's detailed route stopped in $mode mode"
     }
-    global_route -end_incremental
+    set file [open $out/eco_${mode}_blocked.txt]
+    set names [read -nonewline $file]
+    close $file
+    puts "Start $attempt of the ECO's detailed route found no pin access at: $names"
+    set blocked [lsort -unique [concat $blocked $names]]
   }
-  set report [open $out/reports/eco_${mode}_drc.rpt]
-  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
-  close $report
-  puts "Router violations after the repair in $mode mode: $violations"
-  if {$violations > 0} {
-    write_db $out/eco_${mode}_failed.odb
-    error "detailed route left $violations violations"
-  }
+  error "the ECO's detailed route found pins without access in $mode mode after three starts"
 }
 
-# Database, DEF and netlist
-# Both are written ahead of extraction, which drops the router's patches.
-write_db $out/$::env(ECO_TO).odb
-if {$::env(ECO_TO) eq "final"} {
-  write_def $out/final.def
-  set physical {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
-        lappend physical [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical $out/final.v
-}
-
-# Parasitics for the next pass
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$::env(ECO_TO).spef
+source flow/eco_write.tcl

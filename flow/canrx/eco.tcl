@@ -1,8 +1,8 @@
 # Hold of one mode on the extracted wires of the routed top, repaired as an ECO where short, and in the last pass
 # the final database, DEF and netlist
-# This is the shared flow/eco.tcl but for its detailed route, which takes at most ECO_ROUTE_PASSES passes and
-# leaves the violations that remain in the database, counted in the log and in the pass's report, as the top's
-# route stage does (flow/canrx/route.tcl).
+# This is the shared flow/eco.tcl with a repair of slew and capacitance on every pass, and a detailed route that
+# takes at most ECO_ROUTE_PASSES passes and leaves the violations that remain in the database, counted in the log
+# and in the pass's report, as the top's route stage does (flow/canrx/route.tcl).
 set start $::env(ECO_FROM).odb
 source flow/load_corners.tcl
 set mode $::env(MODE)
@@ -126,7 +126,7 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
     set ::env(ECO_BLOCKED) $blocked
     file delete $out/eco_${mode}_blocked.txt
     flush stdout
-    if {![catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/canrx/eco_route.tcl >@ stdout 2>@ stderr}]} {
+    if {![catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr}]} {
       exit 0
     }
     if {![file exists $out/eco_${mode}_blocked.txt]} {
@@ -141,4 +141,4 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   error "the ECO's detailed route found pins without access in $mode mode after three starts"
 }
 
-source flow/canrx/eco_write.tcl
+source flow/eco_write.tcl

@@ -49,9 +49,12 @@ if {[llength $::env(ECO_BLOCKED)]} {
 }
 
 # Detailed route
+# ECO_ROUTE_PASSES bounds the passes where the level goes on with the violations that are left; without it the
+# route runs to its end and must leave none.
+set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : ""}]
 utl::redirectStringBegin
 set failed [catch {detailed_route -output_drc $out/reports/eco_${mode}_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1} message]
+  {*}[expr {$passes eq "" ? {} : [list -droute_end_iter $passes]}] -verbose 1} message]
 set text [utl::redirectStringEnd]
 puts $text
 if {$failed} {
@@ -67,7 +70,15 @@ if {$failed} {
 set report [open $out/reports/eco_${mode}_drc.rpt]
 set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
 close $report
-puts "Router violations after the repair in $mode mode: $violations after at most $::env(ECO_ROUTE_PASSES)\
-  passes, left in the database"
+if {$passes eq ""} {
+  puts "Router violations after the repair in $mode mode: $violations"
+  if {$violations > 0} {
+    write_db $out/eco_${mode}_failed.odb
+    error "detailed route left $violations violations"
+  }
+} else {
+  puts "Router violations after the repair in $mode mode: $violations after at most $passes passes, left in the\
+    database"
+}
 
-source flow/canrx/eco_write.tcl
+source flow/eco_write.tcl
