@@ -452,11 +452,13 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - High
      - The top's shift-mode stage balances on the fitted wire model, which
        left the gaps within 6 to 25 ps at SS and 10 to 17 ps at FF on global
-       routing. Constraints that keep 30 ps more hold between the group's two
-       scan clocks (-17.8 ps at FF on the old group) were built once and taken
-       out again: the group's ECO route then stopped on a pin without access.
-       Open until the group's ECO route can step round such a pin.
-     - Flat timing in shift mode (runs/17)
+       routing. The group's shift-mode constraints keep 30 ps more hold
+       between its two scan clocks (-17.8 ps at FF on the old group), so its
+       own repair covers the window. Its first build stopped the ECO route on a
+       pin without access, and the ECO route now moves such a cell aside in a
+       session of its own; the group then ended SIGNOFF PASS (runs/16).
+     - Group sign-off in runs/16; flat timing in shift mode of a top built on
+       that group (not yet run)
    * - Bank input hold at FF rests on an unbudgeted lead
      - The fakeram inputs need 50 ps of hold at every corner. At FF the bank
        clock pins lead their latest registers by at most 31 ps, and a launch

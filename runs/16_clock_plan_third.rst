@@ -158,7 +158,13 @@ group of 9ca7087. Built into the group (commit 30f742e), they moved its shift-mo
 placement, and the functional ECO's detailed route then stopped with ``DRT-1231 Pin
 u_store.ack_stage3_fill[8]/SE does not have access point``; the group's ECO retries in the same session, and a
 build with another tree that stopped on the same pin stayed at 408 violations for 64 passes. The constraints
-were taken out again (e182e55), and the group's layout stays that of 9ca7087.
+were taken out again (e182e55), so the top's build of that commit (runs/17) stands on the group of 9ca7087.
+The ECO route then moved into sessions of their own at both levels, as the top's already was, with a cell
+that a start finds without pin access moved aside on the next. The same group (2a09a3b's, with the window)
+took that ECO: its first start stopped on the same pin, the second cleared 77 nets and routed with no
+violation, and the group's sign-off in its own folder ended ``SIGNOFF PASS canrx_group: 28 passed`` (setup
++12.8 ps, hold +11.4 ps, electrical, clocks, lock and goals passed). The window is back in the constraints
+at b4b5fab; no top has been built on that group yet.
 
 Gate-level simulation
 ---------------------
