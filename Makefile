@@ -247,6 +247,15 @@ pictures:
 	convert $(BUILD)/canrx_group/reports/final.png -resize 600x -strip -colors 64 runs/canrx_group_route.png
 	convert $(BUILD)/canrx/reports/final.png -resize 1100x -strip -colors 64 runs/canrx_final.png
 
+# The top's final layout with its clock nets alone, the supply mesh and signal wiring hidden (flow/picture.tcl)
+.PHONY: top-clock-picture
+top-clock-picture:
+	env PICTURE_DB=$(BUILD)/canrx/final.odb PICTURE_PNG=$(BUILD)/canrx/reports/clock.png \
+	  PICTURE_HIDE='Nets/Power Nets/Ground Nets/Signal Layers/M1 Layers/V1 Layers/M8 Layers/M9 Layers/V7 Layers/V8' \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/canrx/picture.log 2>&1 || \
+	  { tail -20 $(BUILD)/canrx/picture.log; exit 1; }
+	convert $(BUILD)/canrx/reports/clock.png -resize 1100x -strip -colors 64 runs/canrx_clock.png
+
 # The top's routed database before its ECO passes (flow/picture.tcl)
 .PHONY: top-route-picture
 top-route-picture:
