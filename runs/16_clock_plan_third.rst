@@ -178,6 +178,21 @@ reads them alike everywhere; the synthesized one does not, and its state machine
 ``reg_ack`` high. tests/cases/verilator_class_nba.sv shows the same fault in 50 lines with no project code. The
 gatesim row stays a tool row.
 
+The group's core_clk tree
+-------------------------
+
+On the group's final extraction of 9ca7087 the latest core_clk register's clock spends 43 ps in the single
+root buffer (a BUFx24 with 64.5 fF), 7 to 21 ps on its net, 36 to 41 ps in a branch and 23 to 47 ps in a mid
+or gate: one root 12 um from the pin drove all 16 branches across the group, with up to 81 ps of slew at SS
+at the far ones. A trial tree, kept on the branch trial/group-tree and not in the flow, gives each pin two roots
+pulled towards their branches, pulls each branch 40 % of the way towards the pin, takes SLVT clock cells (the
+group's SLVT share goes from 2.41 to 5.19 %) and copies a gate for every three leaves. On its detailed route,
+before the ECO passes, core_clk reached its flops at 116.9 to 150.4 ps (mean 133.2, skew 33.4 ps), its port
+registers at 118.6 to 139.6 ps, can_clk at 111.4 to 142.7 ps, and the worst clock-pin slew at TT was 52.0 ps,
+where the flow's tree has 142.5 to 185.7 ps and 74.5 ps; ``make group-clocks`` passed on that route. Its
+functional ECO pass stopped on pin access (DRT-1231), before the ECO route moved into sessions of its own, so
+the layout was neither finished nor signed off.
+
 What failed or was not run
 --------------------------
 

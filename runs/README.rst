@@ -37,6 +37,8 @@ Run   Tree                          Level                  Stage         WNS (ps
 15    9ca7087, trial tree           canrx                  global route  +10.0      0         +6.6 (FF)  0         n/a    n/a          15
 16    c93f805, trial 1 (band line)  canrx                  global route  +0.2       0         -1.7 (FF)  0         n/a    n/a          16
 16    2a09a3b, trial 4              canrx                  global route  +10.3      0         -5.7 (FF)  0         n/a    n/a          16
+17    e182e55, fresh clone          canrx_group            sign-off      +9.4       0         +12.0 (FF) 0         0      4,437        17
+17    e182e55, fresh clone          canrx                  global route  +5.6       0         +3.1 (FF)  0         n/a    n/a          17
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
@@ -55,3 +57,6 @@ stopped after global routing; its changes are not in the flow.
 Run 16 holds trials of the top's tree stage for the third clock plan from the placement of 9ca7087, with the
 group views of 9ca7087: trial 1 with the trunk through the SRAM band, stopped after global routing, and
 trial 4, the flow's tree of 2a09a3b, taken through global routing.
+Run 17 is ``make signoff`` in a fresh clone of e182e55 with the group's layout stages of 9ca7087, whose inputs
+are the same byte for byte: the group's sign-off again, and the top from synthesis on, recorded up to its
+detailed route.

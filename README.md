@@ -8,35 +8,29 @@ as two levels: the channel-group partition `canrx_group` (four channels), harden
 four times, and the top `canrx` with the eight 256x128 message banks, the four 64x256 filter RAMs,
 the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with its regional gates.
 
-![Group after routing](runs/canrx_group_route.png)
-
 ![Top, final layout of the clean build of 9ca7087 (runs/14)](runs/canrx_final.png)
 
 The design is **not signed off**. `canrx_group` is signed off on its own: `signoff run
-signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08), and again with the
-same figures in clean clones of commits 8600338 (runs/11) and 9ca7087 (runs/14). The top `canrx` is routed to
-GDS with its core_clk trunk and regional gates, the clock nets above the leaves on M6 and M7, and ECO passes
-that route in sessions of their own. `make signoff` ran through both levels in a clean clone of commit 9ca7087
-in 3 h 39 min (runs/14): the group ended SIGNOFF PASS, the top SIGNOFF OPEN with 25 checks passed and gatesim
-(a tool row), slack, clocks and electrical open on the pending list with their figures, and of the project's
-own checks the clock checks of both levels and flat timing fail. The top misses setup at SS by 102.9 ps, has
-232 pins over the slew limit at SS, and misses its clock insertion, skew and port-register targets. A trial
-of the tree (runs/15) found that the tree stage's clock wire estimate puts the trunk 70 to 80 ps early, and
-that on realistic wires the trunk does not fit the plan's latency split; that is the next work. The RTL is
-frozen (doc/plan.rst, section RTL freeze). Figures below come from the runs that each row names: the group
-from 143433d and the clean builds, the top from the clean build of 9ca7087 unless a row names 38db918;
-later commits change only documents, records and the rule of the pictures. CI (`.ci/run`, which runs
-`make ci`) passed on a clean clone of commit fdb0fc5 in 9 min 45 s with an empty HOME and build folder.
+signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08), again with the same
+figures in clean clones of 8600338 (runs/11), 9ca7087 (runs/14) and e182e55 (runs/17), and on a layout built
+with the shift-mode window and the new ECO route of b4b5fab (runs/16). The last full run of the top is the
+clean build of 9ca7087 (runs/14): SIGNOFF OPEN with 25 checks passed and gatesim (a tool row), slack, clocks
+and electrical open on the pending list, setup at SS missed by 102.9 ps, 232 pins over the slew limit, and
+the clock insertion, skew and port-register targets missed. The RTL is frozen (doc/plan.rst, section RTL
+freeze).
 
-Commits c93f805 to 2a09a3b change the flow after runs/14, from the trials recorded in runs/16: the tree stage's
-clock wire estimate is fitted on extraction (16 ohm and 0.16 fF per um), the top's branches hang on root buffers
-beside the trunk's nodes, the tree stage repeats exactly from the same inputs, the ECO's slew repair sizes the
-buffers it makes for their wires, repeaters go on nets over 160 um at global route, the Liberty views of both
-levels read their routed SPEF (the group's views had been written without wires), the group's shift mode keeps
-30 ps more hold between its two scan clocks, `make handoff` writes constraints with every budget as a figure,
-and `make signoff` fails unless both verdicts are SIGNOFF PASS. On global routing the new tree puts the top's
-registers at 341.7 to 442.7 ps at SS, against 321.1 to 495.0 ps in runs/14. The figures below stay those of
-runs/14 until a clean build of the new flow is recorded.
+Since runs/14 the flow has taken the third revision of the top's clock plan and the fixes that its trials
+found (runs/16): the tree stage's clock wire estimate is fitted on extraction (16 ohm and 0.16 fF per um), the
+top's branches hang on root buffers beside the trunk's nodes, the tree stage repeats byte for byte from the
+same inputs, the ECO's slew repair sizes the buffers it makes for their wires, repeaters go on nets over
+160 um at global route, the Liberty views of both levels read their routed SPEF (the group's views had been
+written without wires, 117 ps short on `csr_ack`), the ECO route of both levels runs in sessions of their own
+and steps round a pin without access, the group's shift mode keeps 30 ps more hold between its two scan
+clocks, `make handoff` writes constraints with every budget as a figure, and `make signoff` fails unless both
+verdicts are SIGNOFF PASS. `make signoff` of e182e55 (runs/17) was still in the top's detailed route when this
+README was written; on its global route the top's registers lie at 337.6 to 438.7 ps at SS with 101.1 ps of
+skew, against 321.1 to 495.0 ps and 173.9 ps in runs/14. Rows below name the run of each figure; the top's
+routed figures are those of runs/14 until run 17 is recorded in full.
 
 ## Targets and results
 
@@ -55,9 +49,9 @@ runs/14 until a clean build of the new flow is recorded.
 | Group static IR drop | 1.0 % | 0.13 % | runs/08 |
 | Group idle power against full load | 15 % | 1.77 % (0.075 of 4.26 mW) | runs/08 |
 | SLVT share of cells | 25 % | 2.41 % group routed, 4.59 % top routed (`make top-slvt`, clean build of 9ca7087) | runs/08, runs/14 |
-| core_clk trunk taps matched, SS / TT / FF | 40 ps | 21.2 / 19.1 / 18.3 ps on the final extraction of 9ca7087 (taps at 274.5 to 295.7 ps at SS against the plan's 225), estimate | runs/14 |
-| core_clk insertion at top flops and SRAM pins, SS | 350 ps | up to 489.3 ps at the top flops and 444.3 ps at the SRAM pins, estimate | runs/14 |
-| core_clk skew within the top, SS | 80 ps | 158.5 ps, estimate | runs/14 |
+| core_clk trunk taps matched, SS / TT / FF | 40 ps | 21.2 / 19.1 / 18.3 ps on the final extraction of 9ca7087 (taps at 274.5 to 295.7 ps at SS); 2.1 ps at SS and FF on the global route of e182e55 (taps at 280.9 to 283.1 ps), estimate | runs/14, runs/17 |
+| core_clk insertion at top flops and SRAM pins, SS | 350 ps | up to 489.3 ps at the top flops and 444.3 ps at the SRAM pins; 438.7 and 420.8 ps on the global route of e182e55, estimate | runs/14, runs/17 |
+| core_clk skew within the top, SS | 80 ps | 158.5 ps; 101.1 ps on the global route of e182e55, estimate | runs/14, runs/17 |
 | core_clk insertion at group flops, SS | 600 ps | 468.4 to 490.2 ps, estimate | runs/14 |
 | Top and group port registers, SS | 100 ps | 129.3 to 144.8 ps, estimate | runs/14 |
 | Top's port registers around their mean clock arrival, SS (sign-off) | 55.6 ps | 66.0 ps, 4 of 535 over | runs/14 |
@@ -86,28 +80,34 @@ crossings (the top's entries written), grid, placement, mutants, LVS, macros, dr
 corners, constraints, exceptions, sdc, IR drop, routing, levels, goals and record, and lock in the working
 tree. The RTL is frozen at commit 274a552, with coverage in CI.
 
-Open, with the top's sign-off rows in signoff/pending (figures of the clean build of 9ca7087, runs/14):
+Open, with the top's sign-off rows in signoff/pending (figures of the clean build of 9ca7087, runs/14, unless
+named):
 
-- The top's clock trees miss their targets. The trunk's taps lie at 274.5 to 295.7 ps at SS against the
-  plan's 225 ps budget, the top's registers reach 489.3 ps against 350 with 158.5 ps of skew against 80, the
-  port registers of the top and each group lie 129 to 145 ps apart against 100, sign-off's spread of the
-  top's port registers is 66.0 ps against 55.6, and the clock slew at TT is 158.1 ps against 60. The tree
-  stage builds on a clock wire estimate whose capacitance is 0.62 to 0.75 of the layers' own, so the trunk
-  comes 70 to 80 ps later on global routing than there; with the layers' figure the taps lie near 250 ps
-  on the estimate and the top's registers reach 412 to 416 ps (runs/15). Meeting the split needs a shorter
-  trunk or a new split, which is a change of the architecture and goes to a review first.
-- Setup at SS misses by 102.9 ps in sign-off (a crossbar input's urgent flag into bank port 0's write data;
-  38db918's missed by 81.6 ps into filter RAM 3's write data) and by 115.5 ps flat (group 3's csr_ack into
-  the CSR read data), and shift-mode hold inside the groups fails flat by up to 61.4 ps at FF at the first
-  stages of the synchronizers, where scan_clk reaches the can_clk and core_clk registers by different trees.
-- 232 pins are over the slew limit at SS (worst 0.509 ns) after the ECO passes, which repair slew with a 10 %
-  margin on their own extraction. On 38db918 one BUFx2 that the ECO's repair put at a driver ended at 0.82 ns
-  of slew at its far load; the repair likely sees no wire on the nets it makes (runs/13, runs/15).
-- Sign-off's gate-level simulation of the synthesized top stops at its first register access, where its
-  trace shows a stale net (a tool row, retried with 1.6d in the clean build); the final netlists pass every
-  test from every start.
-- The group's core_clk tree takes 185.7 ps from its pin against the plan's 160 ps share, and its root
-  net's loads see 74.5 ps of slew at TT. `make group-clocks` fails on both (runs/08, runs/14).
+- The top's clock targets. Three well-founded attempts have missed the 350 ps limit at the top's registers:
+  the plan's first split (runs/14, up to 489.3 ps), the trials of runs/15, and the third plan of runs/16 and
+  runs/17 (up to 438.7 ps on global routing). The trunk from the southwest pin cannot reach its taps much
+  before 270 ps on routed wires, and a register behind a gate, one buffer and a leaf lands about 100 ps later
+  (doc/plan.rst, section Core clock trunk). A trunk through the SRAM band was 72 ps slower on global routing,
+  since the signals crossing the banks fill its M6. The skew within the top (101.1 ps on global routing, against
+  80), the top-to-group port registers (129 to 145 ps in runs/14, against 100), sign-off's spread of the top's
+  port registers (66.0 ps against 55.6) and the clock slew at TT (158.1 ps in runs/14, against 60) stay open
+  with it until run 17's final figures are in.
+- Setup at SS misses by 102.9 ps in sign-off (a crossbar input's urgent flag into bank port 0's write data,
+  through two BUFx2 that the ECO's repair had sized without their wires) and by 115.5 ps flat (group 3's
+  csr_ack into the CSR read data, where the top had read the group's arc without wires). Both causes are fixed
+  in the flow; run 17 shows what is left.
+- 232 pins over the slew limit at SS in runs/14 (worst 0.509 ns). Detailed routing detours some nets to five
+  times their span in the crowded band, and the ECO had sized its buffers for no wire. Both are addressed in
+  the flow; run 17 shows what is left.
+- Flat shift-mode hold inside the groups (-61.4 ps at FF in runs/14). The scan clock's balance now uses the
+  fitted wire model, and the group keeps a 30 ps window between its two scan clocks (b4b5fab, signed off in
+  runs/16); run 17 stands on the group without the window, and no top has been built on the new group yet.
+- Sign-off's gate-level simulation of the synthesized top stops at its first register access. The cause is
+  the simulator's scheduling of a nonblocking write in a bench task called from a class, shown by a 50-line
+  case in tests/cases; the netlist needs no fix, and the row stays a tool row (runs/16).
+- The group's core_clk tree takes 185.7 ps from its pin against the plan's 160 ps share, and its root net's
+  loads see 74.5 ps of slew at TT (`make group-clocks` fails). A trial tree on the branch trial/group-tree
+  reached 150.4 ps and 52.0 ps on its detailed route, but its layout was not finished (runs/16).
 - The group's gate stays open through whole frames, 84 % of the full-load window (runs/10).
 
 ## Use
