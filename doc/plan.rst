@@ -766,10 +766,10 @@ message-lost bit of a drop at the decision at the end of the frame.
 Trunk measurements
 ==================
 
-The trunk's taps as built, from the clock-tree stage on its wire estimate (12
-ohm and 0.11 fF per um for clock wires, as extracted on the spaced M6 and M7
-trunk). The first table below is from that estimate, the second is extracted. The
-run is recorded in runs/09_top_layout.rst with the rest of its figures.
+The tables below record the trunk as it was built at each stage of the plan, the older ones on the tree
+stage's first wire estimate (12 ohm and 0.11 fF per um), which the later extractions showed to be 55 to 80 ps
+early. The first table is from that estimate, on the run recorded in runs/09_top_layout.rst; the rest are
+extracted.
 
 =========================  ==============  ==============  ==============
 Figure                     SS              TT              FF
@@ -827,6 +827,22 @@ Regional gate and wire     24.2 to 27.8    18.4 to 20.9    15.5 to 17.5
 to the group pin
 Group core_clk pins        298.7 to 320.1  252.2 to 270.9  231.3 to 248.7
 =========================  ==============  ==============  ==============
+
+The third plan's trunk (section Core clock trunk), built in the clone of e182e55 (runs/17), on its tree
+stage's estimate and on global routing after the route stage's repair. Its final extraction was not yet
+recorded. Without the group pins, the top's own registers lay at 337.6 to 438.7 ps at SS on global
+routing. Estimates, in ps:
+
+=========================  ==============  ==============  ==============  ==============
+Figure                     Tree, SS        Tree, FF        Route, SS       Route, FF
+=========================  ==============  ==============  ==============  ==============
+Pin to the eight taps      275.1 to 276.0  211.8 to 212.7  280.9 to 283.1  215.4 to 217.6
+Spread of the taps         0.9             0.9             2.1             2.1
+Group core_clk pins        302.1 to 302.9  228.7 to 229.5  309.0 to 310.8  233.2 to 235.0
+SRAM clock pins            339.5 to 398.1  253.0 to 294.2  346.0 to 420.8  256.9 to 312.4
+core_clk registers and     302.1 to 401.0  219.3 to 299.4  309.0 to 438.7  221.6 to 324.9
+group pins
+=========================  ==============  ==============  ==============  ==============
 
 RTL freeze
 ==========
