@@ -316,11 +316,11 @@ the clean build of 9ca7087 ended SIGNOFF OPEN (runs/14), with these misses:
   register access, a fault of the tool's run; the final netlists pass every
   test.
 
-The group's Liberty views are written in a session that extracts the routed
-database anew, and the timer there reads no wire parasitics from that
-extraction. The top's own timing through the group models is therefore
-optimistic, and flat timing with the groups' netlists and SPEF is the figure
-to trust. The top's views read its SPEF and are not affected.
+The figures above are those of the clean build of 9ca7087 (runs/14). The
+group's Liberty views of that build were written without wire parasitics, so
+the top's timing through the groups was optimistic there. Both levels' views
+now read their routed SPEF, and flat timing with the groups' netlists and SPEF
+stays the figure to trust across the hierarchy.
 
 Software
 ========
