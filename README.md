@@ -30,7 +30,9 @@ clocks, `make handoff` writes constraints with every budget as a figure, and `ma
 verdicts are SIGNOFF PASS. `make signoff` of e182e55 (runs/17) was still in the top's detailed route when this
 README was written; on its global route the top's registers lie at 337.6 to 438.7 ps at SS with 101.1 ps of
 skew, against 321.1 to 495.0 ps and 173.9 ps in runs/14. Rows below name the run of each figure; the top's
-routed figures are those of runs/14 until run 17 is recorded in full.
+routed figures are those of runs/14 until run 17 is recorded in full. CI (`.ci/run`, which runs `make ci`)
+passed on a clean clone of commit c9185b4 in 9 min 19 s with an empty HOME and build folder; later commits
+change only documents and records.
 
 ## Targets and results
 
