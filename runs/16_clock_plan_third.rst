@@ -126,7 +126,9 @@ With the extraction alone the resizer warns ``EST-0027 no estimated parasitics. 
 sizes each buffer it makes for the pins of its net alone. With the placement estimate read first and the
 extraction over it, it found the same violations (528 against 530) and sized the new buffers for their
 wires. The worst setup path of runs/14 ran through two such BUFx2 (``wire24706``, ``wire25149``) driving 18.7
-and 29.2 fF, 260 ps between them. The ECO passes now read the estimate first.
+and 29.2 fF, 260 ps between them. That session ran the repair without the ECO's incremental global route, and
+in the flow the placement estimate then stopped the repair (EST-0104, runs/17); the ECO passes now read the
+global route's estimate under the extraction instead.
 
 Of the 232 pins over the slew limit in runs/14, 108 nets hold them. Most are driven by placement's repair
 buffers (36 BUFx3, 13 BUFx5, 13 BUFx2) or the ECO's (21 BUFx16f, 6 BUFx2), and carry 2 to 2.7 fF per um of

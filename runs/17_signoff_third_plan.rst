@@ -2,9 +2,9 @@ Both levels: make signoff of e182e55
 ====================================
 
 This record covers ``make signoff`` in a fresh clone of commit e182e55, the flow of the third clock plan
-(runs/16), and the clean clone of 2a09a3b that came before it and was stopped. The record is written while
-the top's layout is still running; it gives the stages that had ended. Every top figure rests on the
-abstract SRAM models and is an estimate. Figures are at SS unless a corner is named.
+(runs/16), and the clean clone of 2a09a3b that came before it and was stopped. The top's layout stopped in
+its first ECO pass, so the run gives no routed top. Every top figure rests on the abstract SRAM models and is
+an estimate. Figures are at SS unless a corner is named.
 
 How the run was made
 --------------------
@@ -65,10 +65,41 @@ Detailed routing
 ----------------
 
 The route stage's 21 passes fell more slowly than in runs/14 (26,584 violations after the first pass and
-none after the eighth there); here they stood at::
+none after the eighth there)::
 
-    30858. 11261. 10690. 4277. 3359. 2587. 2201. 2009. 1790. 1359. 1026. 768. 553. 454. 278.
+    30858. 11261. 10690. 4277. 3359. 2587. 2201. 2009. 1790. 1359. 1026. 768. 553. 454. 278. 92. ...
+    Router violations: 20 after at most 20 passes, left in the routed database
 
-after fifteen passes, about seven minutes a pass. The top carries more repeaters than before, and its
-tree more hold buffers. The ECO passes, the final figures and the top's sign-off had not run when this
-record was written.
+at about seven minutes a pass, against about four in runs/14. The top carries more repeaters than before,
+and its tree more hold buffers.
+
+The extraction of that route read setup -66.8 ps at SS (total -14,865 ps, against -46.4 and -3,070 ps in
+runs/14) and hold -9.1 ps at FF. The larger total follows from the group views, which now carry their wires:
+every path through a group's port is up to about 120 ps longer than the top had timed it before.
+
+The ECO's stop
+--------------
+
+The functional ECO pass stopped right after reading the extraction::
+
+    routed func slow: wns -66.8 ps, tns -14865.3 ps, hold 8.4 ps
+    routed func fast: wns 219.4 ps, tns 0.0 ps, hold -9.1 ps
+    [ERROR EST-0104] inconsistent parasitics state
+
+The pass now reads the placement estimate before the extraction (runs/16), and the incremental global route
+that the repair runs under does not accept that state. The session of runs/16 that showed the estimate's
+benefit ran the repair without the incremental global route, so it did not meet the error. ``make signoff``
+then went on as it should: the top's later steps failed for want of a layout, the top's sign-off ended
+``SIGNOFF FAIL canrx (not signed off): 6 passed`` with the layout checks failed on missing files, and the
+run ended with the failed steps listed and both verdicts printed last.
+
+What follows
+------------
+
+The top of run 17 has no routed result, so the top's figures stay those of runs/14. Two sessions of their own
+then read run 17's routed database and its extraction and ran the ECO's first steps. With the placement
+estimate under the extraction, as in the flow of e182e55, ``repair_design`` stopped with EST-0104 again. With
+the incremental global route started first, its estimate read, and the extraction read over it, the slacks
+were those of the extraction alone (-66.8 and -9.1 ps), ``repair_design`` put in 446 buffers, BUFx3 to BUFx24
+with no BUFx2, and the hold repair ran to its end. The ECO passes now read their parasitics in that order; no
+ECO pass of the top has been routed with it yet.

@@ -11,11 +11,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Parasitics and constraints, in the order that sign-off reads them
-# The placement estimate goes in first and the extraction then replaces it on every routed net. The resizer thus
-# keeps an estimate for the nets that it makes: with the extraction alone it priced them by a wire load model
-# (EST-0027) and put 225 BUFx2 on the 528 nets of 9ca7087's routed top that it repaired, where this gives BUFx4f
-# to BUFx16f. On 38db918 such a BUFx2 drove a 119 um net with 0.82 ns of slew after the ECO's route.
-estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_FROM).spef
 }
@@ -50,6 +45,17 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+
+  # The global route's estimate goes in under the extraction, which is then read again over every routed net.
+  # The resizer thus keeps an estimate for the nets that it makes: with the extraction alone it priced them by a
+  # wire load model (EST-0027) and put 225 BUFx2 on the 528 nets of 9ca7087's routed top that it repaired. On
+  # 38db918 such a BUFx2 drove a 119 um net with 0.82 ns of slew after the ECO's route. In this order the repair
+  # of e182e55's routed top put in BUFx3 to BUFx24 and no BUFx2. The placement estimate in place of the global
+  # route's stopped the repair under the incremental global route (EST-0104).
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner $out/$::env(ECO_FROM).spef
+  }
   if {$repair_electrical} {
     # The scan enable is constant in either mode and the resizer skips constant nets, so it is freed here.
     unset_case_analysis [get_ports scan_en]

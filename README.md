@@ -27,10 +27,12 @@ same inputs, the ECO's slew repair sizes the buffers it makes for their wires, r
 written without wires, 117 ps short on `csr_ack`), the ECO route of both levels runs in sessions of their own
 and steps round a pin without access, the group's shift mode keeps 30 ps more hold between its two scan
 clocks, `make handoff` writes constraints with every budget as a figure, and `make signoff` fails unless both
-verdicts are SIGNOFF PASS. `make signoff` of e182e55 (runs/17) was still in the top's detailed route when this
-README was written; on its global route the top's registers lie at 337.6 to 438.7 ps at SS with 101.1 ps of
-skew, against 321.1 to 495.0 ps and 173.9 ps in runs/14. Rows below name the run of each figure; the top's
-routed figures are those of runs/14 until run 17 is recorded in full. CI (`.ci/run`, which runs `make ci`)
+verdicts are SIGNOFF PASS. `make signoff` of e182e55 (runs/17) signed the group off again, but the top's layout
+stopped in its first ECO pass (EST-0104: the placement estimate that the ECO's repair had been given is not
+accepted under the incremental global route; the ECO now reads the global route's estimate, tried on run 17's
+routed database), so it gave no routed top. On its global route the top's registers lie at 337.6 to
+438.7 ps at SS with 101.1 ps of skew, against 321.1 to 495.0 ps and 173.9 ps in runs/14. Rows below name the
+run of each figure; the top's routed figures are those of runs/14. CI (`.ci/run`, which runs `make ci`)
 passed on a clean clone of commit c9185b4 in 9 min 19 s with an empty HOME and build folder; later commits
 change only documents and records.
 
