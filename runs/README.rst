@@ -39,6 +39,7 @@ Run   Tree                          Level                  Stage         WNS (ps
 16    2a09a3b, trial 4              canrx                  global route  +10.3      0         -5.7 (FF)  0         n/a    n/a          16
 17    e182e55, fresh clone          canrx_group            sign-off      +9.4       0         +12.0 (FF) 0         0      4,437        17
 17    e182e55, fresh clone          canrx                  global route  +5.6       0         +3.1 (FF)  0         n/a    n/a          17
+17    e182e55, fresh clone          canrx                  routed        -66.8      -14,865   -9.1 (FF)  0         20     n/a          17
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
@@ -58,5 +59,5 @@ Run 16 holds trials of the top's tree stage for the third clock plan from the pl
 group views of 9ca7087: trial 1 with the trunk through the SRAM band, stopped after global routing, and
 trial 4, the flow's tree of 2a09a3b, taken through global routing.
 Run 17 is ``make signoff`` in a fresh clone of e182e55 with the group's layout stages of 9ca7087, whose inputs
-are the same byte for byte: the group's sign-off again, and the top from synthesis on, recorded up to its
-detailed route.
+are the same byte for byte: the group's sign-off again, and the top from synthesis on, whose first ECO pass
+stopped (EST-0104); its routed row is the extraction of the route stage before the ECO passes.

@@ -34,7 +34,7 @@ routed database), so it gave no routed top. On its global route the top's regist
 438.7 ps at SS with 101.1 ps of skew, against 321.1 to 495.0 ps and 173.9 ps in runs/14. Rows below name the
 run of each figure; the top's routed figures are those of runs/14. CI (`.ci/run`, which runs `make ci`)
 passed on a clean clone of commit c9185b4 in 9 min 19 s with an empty HOME and build folder; later commits
-change only documents and records.
+change documents, records and the top's ECO script, which CI does not run.
 
 ## Targets and results
 
