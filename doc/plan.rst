@@ -306,6 +306,18 @@ The group's port registers therefore sit about 379 to 395 ps from the pin. The
 skew limit is 80 ps within the top and within each group. The group's port
 registers are never behind a synthesized local ICGx1 inside the group.
 
+Inside the group, flow/cts.tcl builds each tree from SLVT cells in four levels
+under the clock pin: roots, branches, mids or clock gates, and leaves. The
+core_clk pin drives two roots placed beside it, each with the eight branches
+of one half of the group, and the can_clk pin drives one root. Each branch is
+placed 40% of the way from its mids' center towards the pin, which keeps the
+root nets short, and each clock gate is copied for every three of its leaves
+within 40 um. A single LVT root 12 um from the pin that drove all 16 branches
+left 74.5 ps of slew at TT on the far branches and reached the group's flops
+at up to 185.7 ps at SS. On the extraction of the group's detailed route the
+two-root tree reaches the core_clk flops at 116.9 to 150.4 ps at SS and the
+port registers at 118.6 to 139.6 ps, with at most 52.0 ps of clock slew at TT.
+
 Regional gates
 --------------
 
@@ -677,7 +689,7 @@ at most 0.09 mW before the limit at a full load of 4 mW. The power runs on the
 placed and routed design give the real split. Every other core_clk flop sits
 behind a regional gate or a local one that synthesis infers from a register
 enable. SLVT cells stay well under the 25% limit, since an SLVT flop leaks
-about 100 times as much as an RVT one at TT and only the trunk buffers need
+about 100 times as much as an RVT one at TT and only the clock trees need
 them. Power is reported at TT, with the idle figure split by clock domain.
 
 Protocol models

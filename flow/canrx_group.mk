@@ -35,18 +35,23 @@ canrx_group.shift_budgets = HOLD_SHIFT_INPUTS='core_clk flt_rdata*'
 
 # Clock tree
 # Root, branch, mid and leaf buffers under each clock pin, with every gate level with the mid buffers. Leaves take
-# up to 24 registers within 30 um of half perimeter, mids 6 leaves within 50 um and branches 10 mids within 60 um.
-# Leaves of 32 registers within 40 um reached 98 ps of clock slew at TT where their wires detoured in the
-# crowded centre, against the limit of 60 ps.
+# up to 24 registers within 30 um of half perimeter, mids 6 leaves within 50 um, branches 10 mids within 60 um and
+# roots 8 branches. Leaves of 32 registers within 40 um reached 98 ps of clock slew at TT where their wires
+# detoured in the crowded centre, against the limit of 60 ps.
+# One root 12 um from the core_clk pin drove all 16 branches over the whole group, so the far branches saw 74.5 ps
+# of slew at TT and the registers came at up to 185.7 ps at SS. Two roots now sit near the pin, each branch sits
+# 40% of the way from its mids to the pin, and a gate is copied for every 3 leaves within 40 um. The tree's cells
+# are SLVT, about 15% faster than LVT at SS.
 # Branches and leaves more than 15 ps off the clock's mean are resized along their ladders. The chains are
 # stitched again by clock leaf, on the same trees as in placement. Setup keeps 30 ps for routing.
 # Hold is repaired 8 ps past zero at SS and FF, since the top's flat timing reads hold inside the group 4 to 6 ps
 # worse than the group alone.
 canrx_group.cts = CORNERS='SS FF' SCAN_CHAINS='core_clk {0 1} can_clk {2 3}' \
-  CLOCK_BUFFERS='BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
-  CLOCK_GATES='ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L' CLOCK_FANOUT='24 6 10' CLOCK_SPAN='30 50 60' \
-  CLOCK_BRANCH_LADDER='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
-  CLOCK_LEAF_LADDER='BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
+  CLOCK_BUFFERS='BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
+  CLOCK_GATES='ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL' CLOCK_FANOUT='24 6 10 8' CLOCK_SPAN='30 50 60' \
+  CLOCK_GATE_FANOUT='3 40' CLOCK_ROOT_PULL=0.15 CLOCK_BRANCH_PULL=0.4 \
+  CLOCK_BRANCH_LADDER='BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
+  CLOCK_LEAF_LADDER='BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
   CLOCK_TRIM_PS=15 SETUP_MARGIN=30 HOLD_MARGIN=8 $(canrx_group.shift_budgets)
 
 # Hold of the shift mode before routing, with the tree's margin

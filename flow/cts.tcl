@@ -17,7 +17,10 @@ set db [ord::get_db]
 # The stock builder put up to three more stages behind each gate and reached the registers at 240 ps at SS.
 lassign $::env(CLOCK_BUFFERS) root_master branch_master mid_master leaf_master
 lassign $::env(CLOCK_GATES) gate_master wide_gate_master
-lassign $::env(CLOCK_FANOUT) leaf_sinks mid_sinks branch_sinks
+lassign $::env(CLOCK_FANOUT) leaf_sinks mid_sinks branch_sinks root_sinks
+set root_pull $::env(CLOCK_ROOT_PULL)
+set branch_pull $::env(CLOCK_BRANCH_PULL)
+lassign $::env(CLOCK_GATE_FANOUT) gate_sinks gate_span
 lassign $::env(CLOCK_SPAN) leaf_span mid_span branch_span
 
 proc item_extent {items} {
@@ -111,10 +114,10 @@ foreach port {core_clk can_clk} {
       [lindex $leaf 2] connect $gated
     }
 
-    # A gate whose leaves spread wider than a mid buffer's reach is copied, one copy for each cluster of
-    # leaves. With one gate, the long net to its scattered leaves made those registers the latest of the group
-    # (84.6 ps of core_clk skew at SS).
-    set clusters [split_by_place $leaves $mid_sinks $mid_span]
+    # A gate is copied for each cluster of its leaves, at most CLOCK_GATE_FANOUT of them and within its span.
+    # With one gate, the long net to its scattered leaves made those registers the latest of the group (84.6 ps
+    # of core_clk skew at SS), and copies for six leaves within 50 um still left them 10 ps behind.
+    set clusters [split_by_place $leaves $gate_sinks $gate_span]
     set copies [list $gate]
     for {set index 1} {$index < [llength $clusters]} {incr index} {
       set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
@@ -155,25 +158,33 @@ foreach port {core_clk can_clk} {
     lappend mid_level [drive_loads clock_mid_${port}_[incr count] $mid_master $group]
   }
 
-  # Branches and root
-  # The root sits halfway between the pin and the branches' center. At the pin, the root net's wire to the far
-  # branches set the latest registers 30 ps behind; at the center, the driver outside sees a long wire.
+  # Branches and roots
+  # Branches move from their mids' center towards the pin, and each root drives the branches of one part of the
+  # group from near the pin.
+  set pin [lindex [[lindex [$port_term getBPins] 0] getBoxes] 0]
+  lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+  set pin_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
   set count 0
   set branch_level {}
   foreach group [split_by_place $mid_level $branch_sinks $branch_span] {
-    lappend branch_level [drive_loads clock_branch_${port}_[incr count] $branch_master $group]
+    lassign [center_of $group] center_x center_y
+    set place [list [expr {$center_x + $branch_pull * ($pin_x - $center_x)}] \
+      [expr {min(max($center_y + $branch_pull * ($pin_y - $center_y), $core_y0 + 0.5), $core_y1 - 1.0)}]]
+    lappend branch_level [drive_loads clock_branch_${port}_[incr count] $branch_master $group $place]
   }
-  set pin [lindex [[lindex [$port_term getBPins] 0] getBoxes] 0]
-  lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
-  set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-  lassign [center_of $branch_level] center_x center_y
-  set x [expr {($x + $center_x) / 2}]
-  set y [expr {min(max(($y + $center_y) / 2, $core_y0 + 0.5), $core_y1 - 1.0)}]
-  set root [drive_loads clock_root_$port $root_master $branch_level [list $x $y]]
-  [lindex $root 2] connect $port_net
-  puts [format "Clock tree of %s: %d free registers, %d gates and %d copies, %d free leaves, %d mid drivers, %d branches" \
-    $port [llength $registers] [llength $gates] $copied [llength $leaf_level] [llength $mid_level] [llength $branch_level]]
+  set count 0
+  set root_groups [split_by_place $branch_level $root_sinks [expr {$core_x1 - $core_x0 + $core_y1 - $core_y0}]]
+  foreach group $root_groups {
+    lassign [center_of $group] center_x center_y
+    set x [expr {$pin_x + $root_pull * ($center_x - $pin_x)}]
+    set y [expr {min(max($pin_y + $root_pull * ($center_y - $pin_y), $core_y0 + 0.5), $core_y1 - 1.0)}]
+    set root [drive_loads clock_root_${port}_[incr count] $root_master $group [list $x $y]]
+    [lindex $root 2] connect $port_net
+  }
+  puts [format "Clock tree of %s: %d free registers, %d gates and %d copies, %d free leaves, %d mid drivers, %d branches, %d roots" \
+    $port [llength $registers] [llength $gates] $copied [llength $leaf_level] [llength $mid_level] [llength $branch_level] \
+    [llength $root_groups]]
 }
 
 global_connect
