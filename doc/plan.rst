@@ -331,6 +331,18 @@ This is the third attempt at it, after the plan's first split (runs/14) and
 the trials of runs/15, and the miss stays in signoff/pending with its best
 figure.
 
+Inside the group, flow/cts.tcl builds each tree from SLVT cells in four levels
+under the clock pin: roots, branches, mids or clock gates, and leaves. The
+core_clk pin drives two roots placed beside it, each with the eight branches
+of one half of the group, and the can_clk pin drives one root. Each branch is
+placed 40% of the way from its mids' center towards the pin, which keeps the
+root nets short, and each clock gate is copied for every three of its leaves
+within 40 um. A single LVT root 12 um from the pin that drove all 16 branches
+left 74.5 ps of slew at TT on the far branches and reached the group's flops
+at up to 185.7 ps at SS. On the extraction of the group's detailed route the
+two-root tree reaches the core_clk flops at 116.9 to 150.4 ps at SS and the
+port registers at 118.6 to 139.6 ps, with at most 52.0 ps of clock slew at TT.
+
 Regional gates
 --------------
 
@@ -707,7 +719,7 @@ at most 0.09 mW before the limit at a full load of 4 mW. The power runs on the
 placed and routed design give the real split. Every other core_clk flop sits
 behind a regional gate or a local one that synthesis infers from a register
 enable. SLVT cells stay well under the 25% limit, since an SLVT flop leaks
-about 100 times as much as an RVT one at TT and only the trunk buffers need
+about 100 times as much as an RVT one at TT and only the clock trees need
 them. Power is reported at TT, with the idle figure split by clock domain.
 
 Protocol models
