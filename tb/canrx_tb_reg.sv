@@ -50,6 +50,10 @@ module canrx_tb_reg (
     req_seen <= req;
   end
 
+  // Pins change a clock-to-output time after the cfg_clk edge, never at the edge itself. In a zero-delay netlist a
+  // change at the edge races the port's flops, so one next-state gate can see the new reg_req and another the old.
+  localparam realtime OUTPUT_DELAY = 1ns;
+
   // One access. Returns ok = 0 when a cfg reset ends it; the master is reset with the port.
   task automatic access(input bit is_write, input bit [9:0] address, input bit [31:0] value,
                         output bit [31:0] data, output bit ok, input int limit_cycles = 400);
@@ -60,36 +64,40 @@ module canrx_tb_reg (
     ack_time = 1.0e12;
     abandoned = 0;
     while (!rst_n || ack !== 1'b0) @(posedge clk);
+    #OUTPUT_DELAY;
     req_time = $realtime;
-    req <= 1;
-    write <= is_write;
-    addr <= address;
-    wdata <= is_write ? value : 32'($urandom());
+    req = 1;
+    write = is_write;
+    addr = address;
+    wdata = is_write ? value : 32'($urandom());
     waited = 0;
     do begin
       @(posedge clk);
       waited++;
     end while (rst_n && ack !== 1'b1 && waited < limit_cycles);
     if (!rst_n) begin
-      req <= 0;
+      #OUTPUT_DELAY;
+      req = 0;
       abandoned = 1;
       busy = 0;
       return;
     end
     if (ack !== 1'b1) begin
       error($sformatf("no reg_ack after %0d cycles (addr %03h)", waited, address));
-      req <= 0;
+      #OUTPUT_DELAY;
+      req = 0;
       busy = 0;
       return;
     end
     last_ack_cycles = waited;
     ack_time = $realtime;
     data = rdata;
-    req <= 0;
+    #OUTPUT_DELAY;
+    req = 0;
     if (!quiet_inputs) begin
-      addr <= 10'($urandom());
-      wdata <= 32'($urandom());
-      write <= 1'($urandom());
+      addr = 10'($urandom());
+      wdata = 32'($urandom());
+      write = 1'($urandom());
     end
     waited = 0;
     do begin
@@ -112,6 +120,9 @@ module canrx_tb_reg (
   endtask
 
   always @(posedge clk)
-    if (!rst_n) req <= 0;
+    if (!rst_n) begin
+      #OUTPUT_DELAY;
+      req = 0;
+    end
 
 endmodule
