@@ -19,23 +19,23 @@ canrx,setup_slack_ns,-0.081583
 canrx,synth_cells,24034
 canrx,timed_endpoints,27716
 canrx,wire_length_um,939681
-canrx_group,bench_filter_decision_cycles,22
-canrx_group,bench_full_end_ns,59298
-canrx_group,bench_full_start_ns,19448
+canrx_group,bench_filter_decision_cycles,23
+canrx_group,bench_full_end_ns,57858
+canrx_group,bench_full_start_ns,18008
 canrx_group,bench_host_beat_gaps,0
 canrx_group,bench_host_first_beat_cycles,6
-canrx_group,bench_idle_end_ns,64919
-canrx_group,bench_idle_start_ns,60919
-canrx_group,cell_area_um2,4436.69
+canrx_group,bench_idle_end_ns,63469
+canrx_group,bench_idle_start_ns,59469
+canrx_group,cell_area_um2,4440.13
 canrx_group,core_area_um2,7183.11
 canrx_group,die_area_um2,7561.26
-canrx_group,excepted_endpoints,878
+canrx_group,excepted_endpoints,880
 canrx_group,exceptions,14
-canrx_group,hold_slack_ns,0.012006
+canrx_group,hold_slack_ns,0.011369
 canrx_group,max_delays_ns,1.666
 canrx_group,period_ns,1.111
-canrx_group,power_mw,2.52059
-canrx_group,setup_slack_ns,0.009386
+canrx_group,power_mw,2.78378
+canrx_group,setup_slack_ns,0.035221
 canrx_group,synth_cells,24031
-canrx_group,timed_endpoints,26552
-canrx_group,wire_length_um,183447
+canrx_group,timed_endpoints,26582
+canrx_group,wire_length_um,179987
