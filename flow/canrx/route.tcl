@@ -39,6 +39,19 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+
+# Full route of the repaired design
+# After the repairs above, the incremental route had rerouted the clock nets of moved cells around the new
+# buffers: the group pins came 20 ps later and some top registers 100 ps later than on a full route of the same
+# design (515 against 419 ps at SS), with hold at -52 ps. The repaired design is therefore routed again in
+# full, and only the last, small repair is routed incrementally.
+global_route -congestion_report_file $out/reports/congestion_full.rpt
+estimate_parasitics -global_routing
+report_corner_slack rerouted
+report_top_registers rerouted
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_timing.rpt
