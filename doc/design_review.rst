@@ -350,7 +350,9 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - High
      - The idle-power check counts the copies with the free-running branches
        of core_clk.
-     - Idle power of the routed top (open until that run)
+     - ``make top-idle-power`` on the routed top of 9ca7087: 3.92 of
+       29.05 mW, 13.49 % of full load at TT, with 2.84 mW of it in clock-tree
+       cells (runs/14, estimate)
    * - Copy figures missing
      - The plan gave no count of copies, no target and no latency for them.
      - Medium

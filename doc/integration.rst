@@ -224,7 +224,7 @@ those straps is outside it.
 ===========  =====  ==============================================
 Level        Share  Measured
 ===========  =====  ==============================================
-canrx_group  1.0 %  0.13 % (sign-off, layout of 143433d, runs/08)
+canrx_group  1.0 %  0.15 % (sign-off, layout of 53e41b3, runs/18)
 canrx        2.0 %  0.95 % on VSS and 0.77 % on VDD (sign-off, clean
                     build of 9ca7087, runs/14), estimate
 ===========  =====  ==============================================
@@ -241,8 +241,9 @@ Standard cells, idle                          0.51 mW budget, plus the
 
 Sign-off's power of the whole block in the bench workload at TT is 75.8 mW
 (runs/14), an estimate since it rests on the SRAM models. The standard cells
-of the top take 29.05 mW at full load and 3.92 mW idle (13.49 %, runs/14), and
-a group 4.26 mW and 0.075 mW (1.77 %, runs/08).
+of the top take 29.05 mW at full load and 3.92 mW idle (13.49 %, runs/14, on
+the group of that build), and a group of 53e41b3 4.57 mW and 0.127 mW (2.77 %,
+runs/18). The split by clock domain is in the plan (section Power).
 
 Keep-outs and layers
 ====================
@@ -293,14 +294,16 @@ File                       Content
 The chip uses the top's views. The group's views are needed only to time the
 top again on its own. The trunk plan with the measured latency of each of the
 eight trunk taps is in the plan (section Trunk measurements), and the idle
-power split by clock domain in the README.
+power split by clock domain in the plan (section Power).
 
 What is not signed off
 ======================
 
-The group is signed off (SIGNOFF PASS on the layout of 143433d, runs/08, and
-again in the clean build of 9ca7087, runs/14). The top is not. Its sign-off in
-the clean build of 9ca7087 ended SIGNOFF OPEN (runs/14), with these misses:
+The group is signed off. Its layout of the clean build of 53e41b3, with the
+two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), and
+the project's own checks of the group pass on it. The top is not signed off.
+Its last routed layout is the clean build of 9ca7087, whose sign-off ended
+SIGNOFF OPEN (runs/14) with these misses:
 
 - Setup at SS misses by 102.9 ps, and flat timing of the top with the groups'
   netlists by 115.5 ps. Shift-mode hold inside the groups misses flat by up to
@@ -310,17 +313,14 @@ the clean build of 9ca7087 ended SIGNOFF OPEN (runs/14), with these misses:
   against 350 ps with 158.5 ps of skew against 80 ps, the trunk taps lie at
   274.5 to 295.7 ps against the plan's 225 ps, and the top's port registers
   spread 66.0 ps around their mean against 55.6 ps.
-- The group's core_clk tree takes 185.7 ps from its pin against its 160 ps
-  share, and 74.5 ps of slew at TT at its root net's loads against 60 ps.
-- Sign-off's gate-level simulation of the synthesized top stops at its first
-  register access, a fault of the tool's run; the final netlists pass every
-  test.
 
-The figures above are those of the clean build of 9ca7087 (runs/14). The
-group's Liberty views of that build were written without wire parasitics, so
-the top's timing through the groups was optimistic there. Both levels' views
-now read their routed SPEF, and flat timing with the groups' netlists and SPEF
-stays the figure to trust across the hierarchy.
+The group's Liberty views of that build were written without wire
+parasitics, so the top's timing through the groups was optimistic there. Both
+levels' views now read their routed SPEF, and flat timing with the groups'
+netlists and SPEF stays the figure to trust across the hierarchy. The top
+built on the new group in runs/18 stopped at its global route, where the
+flow's gate ahead of detailed routing found hold at -51.7 ps, so it has no
+routed figures yet.
 
 Software
 ========

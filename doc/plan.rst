@@ -339,9 +339,12 @@ placed 40% of the way from its mids' center towards the pin, which keeps the
 root nets short, and each clock gate is copied for every three of its leaves
 within 40 um. A single LVT root 12 um from the pin that drove all 16 branches
 left 74.5 ps of slew at TT on the far branches and reached the group's flops
-at up to 185.7 ps at SS. On the extraction of the group's detailed route the
-two-root tree reaches the core_clk flops at 116.9 to 150.4 ps at SS and the
-port registers at 118.6 to 139.6 ps, with at most 52.0 ps of clock slew at TT.
+at up to 185.7 ps at SS. On the final extraction of the clean build of
+53e41b3 (runs/18) the two-root tree reaches the core_clk flops at 117.9 to
+151.6 ps at SS (skew 33.7 ps), 88.3 to 117.9 ps at TT and 73.1 to 101.5 ps at
+FF, and the can_clk flops at 112.3 to 145.1 ps at SS (skew 32.8 ps). The
+worst clock pin slew is 51.5 ps at TT, and the SLVT share of the group's cells
+rises from 2.4 to 5.1%.
 
 Regional gates
 --------------
@@ -721,6 +724,35 @@ behind a regional gate or a local one that synthesis infers from a register
 enable. SLVT cells stay well under the 25% limit, since an SLVT flop leaks
 about 100 times as much as an RVT one at TT and only the clock trees need
 them. Power is reported at TT, with the idle figure split by clock domain.
+
+The measured split comes from ``make group-idle-power`` and ``make
+top-idle-power``, which simulate the bench's workload on a level's final
+netlist, annotate the switching of the full-load and idle windows and report
+standard-cell power at TT with the level's SPEF. The group's figures are from
+the final layout of 53e41b3 with the bench of 3214fd7 (runs/18). The top's
+are from the last routed top, the clean build of 9ca7087 (runs/14), and rest
+on the abstract SRAM models, so they are estimates. The top's macros take
+1.55 mW idle and 21.85 mW at full load beside these figures.
+
+=======================  ====================  ====================
+Clock domain, TT         Group, idle / full    Top, idle / full
+=======================  ====================  ====================
+core_clk, top's own      n/a                   3.591 / 11.974 mW
+core_clk, in the groups  0.052 / 4.492 mW      0.094 / 16.846 mW
+can_clk                  0.074 / 0.073 mW      0.205 / 0.204 mW
+cfg_clk                  n/a                   0.021 / 0.021 mW
+Several or none          0.001 / 0.001 mW      0.008 / 0.008 mW
+Standard cells           0.127 / 4.567 mW      3.918 / 29.052 mW
+Idle against full load   2.77%                 13.49%
+=======================  ====================  ====================
+
+Of the top's idle figure, 2.84 mW is in clock-tree cells, nearly all of them
+the top's own: the trunk, the free-running branches, and the copies of the
+regional gates with their pads. The budget above gave the trunk and the
+free-running branches and flops 0.36 mW. The top stays 1.5 points under the
+limit.
+The top's figures of the four groups are from the group of 9ca7087, whose
+core_clk tree had one LVT root.
 
 Protocol models
 ===============

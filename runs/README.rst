@@ -40,6 +40,9 @@ Run   Tree                          Level                  Stage         WNS (ps
 17    e182e55, fresh clone          canrx_group            sign-off      +9.4       0         +12.0 (FF) 0         0      4,437        17
 17    e182e55, fresh clone          canrx                  global route  +5.6       0         +3.1 (FF)  0         n/a    n/a          17
 17    e182e55, fresh clone          canrx                  routed        -66.8      -14,865   -9.1 (FF)  0         20     n/a          17
+18    4c8256f, clean clone          canrx_group            sign-off      +12.8      0         +11.4 (FF) 0         0      4,476        18
+18    53e41b3, clean clone          canrx_group            sign-off      +35.2      0         +11.4 (FF) 0         0      4,440        18
+18    53e41b3, clean clone          canrx                  global route  +11.2      0         -51.7 (FF) 0         n/a    n/a          18
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
@@ -61,3 +64,7 @@ trial 4, the flow's tree of 2a09a3b, taken through global routing.
 Run 17 is ``make signoff`` in a fresh clone of e182e55 with the group's layout stages of 9ca7087, whose inputs
 are the same byte for byte: the group's sign-off again, and the top from synthesis on, whose first ECO pass
 stopped (EST-0104); its routed row is the extraction of the route stage before the ECO passes.
+Run 18 is two clean ``make signoff`` runs side by side, of 4c8256f and of 53e41b3 (the group's two-root clock
+tree); the first was stopped after its group had signed off. The group of 53e41b3 failed only sign-off's
+record check until its figures were recorded at 8487986, and then signed off; its row gives that run's
+figures. The top of 53e41b3 stopped at the gate ahead of detailed routing.

@@ -42,17 +42,18 @@ change documents, records and the top's ECO script, which CI does not run.
 |---|---|---|---|
 | Sustained host read, cycles without a beat | 0 | 0 | bench test=workload |
 | First read beat after AR, uncontended | 6 cycles | 6 | bench test=latency |
-| Header decision, uncontended, from the word-0 handshake | 24 cycles | 22 | bench test=latency |
-| Line / branch coverage (top bench, both levels) | 90 % | 99.8 % / 99.7 % (group alone 100 / 100 %) | runs/10, runs/08 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 group | runs/10, runs/08 |
+| Header decision, uncontended, from the word-0 handshake | 24 cycles | 23 (22 before the bench's register master moved off the clock edge) | bench test=latency, 3214fd7 |
+| Line / branch coverage (top bench, both levels) | 90 % | 99.8 % / 99.7 % (group alone 100 / 100 %) | CI of 3214fd7, runs/18 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 / 19 of 20 group | CI of 3214fd7, runs/18 |
 | Group cells at synthesis (planned 24,000) | 48,000 | 24,031 | runs/08 |
 | Top's own cells at synthesis (planned 17,000) | 34,000 | 21,474 logic cells | runs/10 |
-| Group setup at SS / hold at FF, routed, both modes | 0 ps | +9.4 / +12.0 ps | runs/08 |
-| Group core_clk skew / can_clk skew at SS, routed | 80 ps | 43.2 / 38.2 ps | runs/08 |
-| Group clock slew at register clock pins, TT | 60 ps | 36.5 ps (74.5 ps at the root net's loads) | runs/08 |
-| Group static IR drop | 1.0 % | 0.13 % | runs/08 |
-| Group idle power against full load | 15 % | 1.77 % (0.075 of 4.26 mW) | runs/08 |
-| SLVT share of cells | 25 % | 2.41 % group routed, 4.59 % top routed (`make top-slvt`, clean build of 9ca7087) | runs/08, runs/14 |
+| Group setup at SS / hold at FF, routed, both modes | 0 ps | +35.2 / +11.4 ps (sign-off) | runs/18 |
+| Group core_clk insertion from its pin (plan's share) / can_clk insertion, SS | 160 / 350 ps | 151.6 / 145.1 ps | runs/18 |
+| Group core_clk skew / can_clk skew at SS, routed | 80 ps | 33.7 / 32.8 ps | runs/18 |
+| Group clock slew at every clock pin, TT | 60 ps | 51.5 ps (`make group-clocks`) | runs/18 |
+| Group static IR drop | 1.0 % | 0.15 % | runs/18 |
+| Group idle power against full load | 15 % | 2.77 % (0.127 of 4.567 mW at TT) | runs/18 |
+| SLVT share of cells | 25 % | 5.07 % group routed (`make group-slvt`), 4.59 % top routed (`make top-slvt`, clean build of 9ca7087) | runs/18, runs/14 |
 | core_clk trunk taps matched, SS / TT / FF | 40 ps | 21.2 / 19.1 / 18.3 ps on the final extraction of 9ca7087 (taps at 274.5 to 295.7 ps at SS); 2.1 ps at SS and FF on the global route of e182e55 (taps at 280.9 to 283.1 ps), estimate | runs/14, runs/17 |
 | core_clk insertion at top flops and SRAM pins, SS | 350 ps | up to 489.3 ps at the top flops and 444.3 ps at the SRAM pins; 438.7 and 420.8 ps on the global route of e182e55, estimate | runs/14, runs/17 |
 | core_clk skew within the top, SS | 80 ps | 158.5 ps; 101.1 ps on the global route of e182e55, estimate | runs/14, runs/17 |
