@@ -82,22 +82,36 @@ SIGNOFF_CHECKS = group-scan-shift top-scan-shift xcheck group-slvt top-slvt grou
   group-idle-power top-idle-power checks-selftest idle-power-selftest
 SIGNOFF_SIDE = $(BUILD)/signoff_side
 
+# Checks that read the top's layout
+# After a failed layout each of them, and the top's hand-off, would start the failed stage again through make,
+# so they are listed as failed and not run.
+SIGNOFF_TOP_CHECKS = top-scan-shift top-slvt top-clocks flat-timing top-idle-power
+
 .PHONY: signoff
 signoff:
 	@failed=""; rm -rf $(SIGNOFF_SIDE); mkdir -p $(SIGNOFF_SIDE); \
-	step() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	step() { echo "== $$*"; "$$@" && return 0; failed="$$failed\n  $$*"; return 1; }; \
 	side() { out=$(SIGNOFF_SIDE)/$$1; shift; { echo "== $$*"; "$$@" || echo "$$*" >> $(SIGNOFF_SIDE)/failed; } > $$out 2>&1; }; \
 	side_end() { wait $$1; cat $(SIGNOFF_SIDE)/$$2; }; \
 	step $(SIGNOFF_MAKE) group-layout group-views; \
 	side group.out signoff run signoff/canrx_group.toml & group_run=$$!; \
-	step $(SIGNOFF_MAKE) top-layout top-views; \
+	top_built=1; step $(SIGNOFF_MAKE) top-layout top-views || top_built=0; \
 	side_end $$group_run group.out; \
-	( for check in $(SIGNOFF_CHECKS); do side check_$$check.out $(SIGNOFF_MAKE) $$check; done ) & checks_run=$$!; \
+	( for check in $(SIGNOFF_CHECKS); do \
+	    case " $(SIGNOFF_TOP_CHECKS) " in *" $$check "*) reads_top=1;; *) reads_top=0;; esac; \
+	    if [ $$top_built$$reads_top = 01 ]; then \
+	      echo "== $$check: not run, since the top's layout failed" > $(SIGNOFF_SIDE)/check_$$check.out; \
+	      echo "$$check (not run)" >> $(SIGNOFF_SIDE)/failed; \
+	    else \
+	      side check_$$check.out $(SIGNOFF_MAKE) $$check; \
+	    fi; \
+	  done ) & checks_run=$$!; \
 	step sh -c 'signoff run signoff/canrx.toml > $(SIGNOFF_SIDE)/top.out 2>&1; status=$$?; cat $(SIGNOFF_SIDE)/top.out; \
 	  exit $$status'; \
 	wait $$checks_run; for check in $(SIGNOFF_CHECKS); do cat $(SIGNOFF_SIDE)/check_$$check.out; done; \
 	if [ -s $(SIGNOFF_SIDE)/failed ]; then failed="$$failed$$(sed 's/^/\\n  /' $(SIGNOFF_SIDE)/failed | tr -d '\n')"; fi; \
-	step $(SIGNOFF_MAKE) handoff; \
+	if [ $$top_built = 1 ]; then step $(SIGNOFF_MAKE) handoff; \
+	else step $(SIGNOFF_MAKE) group-handoff; failed="$$failed\n  top-handoff (not run)"; fi; \
 	for level in group top; do \
 	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_SIDE)/$$level.out 2>/dev/null | tail -1); \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed\n  $$level verdict: $${verdict:-none}";; esac; \
