@@ -59,7 +59,26 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   if {$repair_electrical} {
     # The scan enable is constant in either mode and the resizer skips constant nets, so it is freed here.
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    utl::redirectStringBegin
+    set failed [catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN)} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    # Pass without a repair
+    # The global route that the session takes from the routed wires can miss a pin of a net, and repair_design
+    # then stops (RSZ-0074). On the shift pass of f359d73 it missed pins of 4 nets, and rerouting them made it
+    # miss pins of many more. The pass then writes the database as the previous pass left it, with its fill put
+    # back, and sign-off judges what is left.
+    if {$failed} {
+      if {![regexp {RSZ-0074[^\n]*} $text stop]} {
+        error $message
+      }
+      puts "No repair after routing in $mode mode: $stop"
+      filler_placement $::env(FILL_CELLS)
+      global_connect
+      check_placement -verbose
+      source flow/eco_write.tcl
+      exit 0
+    }
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
   }
   if {$repair_setup} {
