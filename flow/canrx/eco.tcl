@@ -52,33 +52,33 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   # 38db918 such a BUFx2 drove a 119 um net with 0.82 ns of slew after the ECO's route. In this order the repair
   # of e182e55's routed top put in BUFx3 to BUFx24 and no BUFx2. The placement estimate in place of the global
   # route's stopped the repair under the incremental global route (EST-0104).
+  utl::redirectStringBegin
   estimate_parasitics -global_routing
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
   foreach corner $corners {
     read_spef -corner $corner $out/$::env(ECO_FROM).spef
+  }
+
+  # Pass without a repair
+  # The global route that the session takes from the routed wires can miss a pin of a net (EST-0026), and
+  # repair_design then stops on that net (RSZ-0074) after it has put in some of its buffers. On the shift pass of
+  # f359d73 it missed pins of 4 nets after the functional pass had left 15 router violations, and rerouting them
+  # made it miss pins of many more. The pass then changes nothing: it puts its fill back and writes the database
+  # as the previous pass left it, and sign-off judges what is left.
+  set missing [lsort -unique [regexp -all -inline -line {in net \S+\.$} $text]]
+  if {[llength $missing]} {
+    puts "No repair after routing in $mode mode: [llength $missing] nets without a whole global route (EST-0026)"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    source flow/eco_write.tcl
+    exit 0
   }
   if {$repair_electrical} {
     # The scan enable is constant in either mode and the resizer skips constant nets, so it is freed here.
     unset_case_analysis [get_ports scan_en]
-    utl::redirectStringBegin
-    set failed [catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN)} message]
-    set text [utl::redirectStringEnd]
-    puts -nonewline $text
-    # Pass without a repair
-    # The global route that the session takes from the routed wires can miss a pin of a net, and repair_design
-    # then stops (RSZ-0074). On the shift pass of f359d73 it missed pins of 4 nets, and rerouting them made it
-    # miss pins of many more. The pass then writes the database as the previous pass left it, with its fill put
-    # back, and sign-off judges what is left.
-    if {$failed} {
-      if {![regexp {RSZ-0074[^\n]*} $text stop]} {
-        error $message
-      }
-      puts "No repair after routing in $mode mode: $stop"
-      filler_placement $::env(FILL_CELLS)
-      global_connect
-      check_placement -verbose
-      source flow/eco_write.tcl
-      exit 0
-    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
   }
   if {$repair_setup} {
