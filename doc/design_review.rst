@@ -459,8 +459,9 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
        own repair covers the window. Its first build stopped the ECO route on a
        pin without access, and the ECO route now moves such a cell aside in a
        session of its own; the group then ended SIGNOFF PASS (runs/16).
-     - Group sign-off in runs/16; flat timing in shift mode of a top built on
-       that group (not yet run)
+     - Group sign-off in runs/16; flat timing in shift mode of the top of
+       run 19 on the group of 53e41b3: -14.2 ps at FF inside the groups, from
+       -61.4 ps in runs/14, still open (runs/19)
    * - Bank input hold at FF rests on an unbudgeted lead
      - The fakeram inputs need 50 ps of hold at every corner. At FF the bank
        clock pins lead their latest registers by at most 31 ps, and a launch

@@ -91,24 +91,25 @@ For these budgets to hold, the chip's registers on the other side of each
 interface must see their clock edge when the block's port registers do. The
 chip's clock tree therefore balances them to the block's clock pin plus the
 latency below. For example, a host register that captures ``axi_rdata`` must
-be clocked 408.6 ps at SS after the edge at the block's ``core_clk`` pin; if
+be clocked 358.7 ps at SS after the edge at the block's ``core_clk`` pin; if
 it is clocked 50 ps earlier, the host has 50 ps less than its 450 ps.
 
 =============  ==============================  ============  ===============  ===============
 Clock          Reference in the block          SS            TT               FF
 =============  ==============================  ============  ===============  ===============
-``core_clk``   Mean arrival at the top's 535   408.6 ps      not yet          not yet
-               port registers                  (runs/14)     measured         measured
-``cfg_clk``    Mean arrival at the register    not yet       not yet          not yet
-               port bridge                     measured      measured         measured
-``can_clk_p``  Group p's ``can_clk`` pin       not yet       not yet          not yet
-               inside the top                  measured      measured         measured
+``core_clk``   Mean arrival at the top's 535   358.7 ps      291.0 ps         257.8 ps
+               port registers
+``cfg_clk``    Mean arrival at the register    78.9 ps       61.6 ps          52.8 ps
+               port bridge's 81 port
+               registers
+``can_clk_p``  Group p's ``can_clk`` pin       27.8 to       20.7 to          16.9 ps
+               inside the top                  28.0 ps       20.9 ps
 =============  ==============================  ============  ===============  ===============
 
-The core_clk figure is sign-off's, on the layout of the clean build of
-9ca7087. There the top's port registers spread 66.0 ps around that mean at SS,
-65.2 ps at TT and 67.1 ps at FF (runs/14), which the chip must count as skew
-on top of its own. The top has no can_clk register, so the link budgets count
+The figures are sign-off's and the finish stage's on the top of run 19
+(runs/19). There the top's port registers lie within 23.8 ps of that mean at
+SS, 28.5 ps at TT and 35.9 ps at FF, which the chip must count as skew on top
+of its own. The top has no can_clk register, so the link budgets count
 from the groups' clock pins, and the groups' timing models carry the rest of
 their trees. The hand-off constraints (below) state in their header the
 reference pin and arrival of every clock in the build that they came from.
@@ -225,8 +226,7 @@ those straps is outside it.
 Level        Share  Measured
 ===========  =====  ==============================================
 canrx_group  1.0 %  0.15 % (sign-off, layout of 53e41b3, runs/18)
-canrx        2.0 %  0.95 % on VSS and 0.77 % on VDD (sign-off, clean
-                    build of 9ca7087, runs/14), estimate
+canrx        2.0 %  1.00 % (sign-off, run 19, runs/19), estimate
 ===========  =====  ==============================================
 
 ============================================  ============================
@@ -239,8 +239,8 @@ Standard cells, idle                          0.51 mW budget, plus the
                                               clock gates' internal power
 ============================================  ============================
 
-Sign-off's power of the whole block in the bench workload at TT is 75.8 mW
-(runs/14), an estimate since it rests on the SRAM models. The standard cells
+Sign-off's power of the whole block in the bench workload at TT is 77.4 mW
+(runs/19), an estimate since it rests on the SRAM models. The standard cells
 of the top take 29.05 mW at full load and 3.92 mW idle (13.49 %, runs/14, on
 the group of that build), and a group of 53e41b3 4.57 mW and 0.127 mW (2.77 %,
 runs/18). The split by clock domain is in the plan (section Power).
@@ -302,25 +302,20 @@ What is not signed off
 The group is signed off. Its layout of the clean build of 53e41b3, with the
 two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), and
 the project's own checks of the group pass on it. The top is not signed off.
-Its last routed layout is the clean build of 9ca7087, whose sign-off ended
-SIGNOFF OPEN (runs/14) with these misses:
+Its last layout, run 19, ended SIGNOFF FAIL (runs/19) with these misses:
 
-- Setup at SS misses by 102.9 ps, and flat timing of the top with the groups'
-  netlists by 115.5 ps. Shift-mode hold inside the groups misses flat by up to
-  61.4 ps at FF.
-- 232 pins are over the slew limit at SS.
-- The core_clk tree misses its targets: the top's registers reach 489.3 ps
-  against 350 ps with 158.5 ps of skew against 80 ps, the trunk taps lie at
-  274.5 to 295.7 ps against the plan's 225 ps, and the top's port registers
-  spread 66.0 ps around their mean against 55.6 ps.
+- Setup at SS misses by 27.6 ps on 26 endpoints, and flat timing of the top
+  with the groups' netlists by 29.1 ps. Shift-mode hold inside the groups
+  misses flat by up to 14.2 ps at FF.
+- 15 router violations, 6 of them shorts, lie within about 2 um of (217.4,
+  101.5) um in the channel, and fail routing, DRC and LVS.
+- 4 pins are over the slew limit at SS.
+- The top's flops reach 403.8 ps at SS against 350 ps, with 87.4 ps of skew
+  against 80 ps, and the clock slew at the trunk's half node is 109.1 ps at
+  TT against 60 ps.
 
-The group's Liberty views of that build were written without wire
-parasitics, so the top's timing through the groups was optimistic there. Both
-levels' views now read their routed SPEF, and flat timing with the groups'
-netlists and SPEF stays the figure to trust across the hierarchy. The top
-built on the new group in runs/18 stopped at its global route, where the
-flow's gate ahead of detailed routing found hold at -51.7 ps, so it has no
-routed figures yet.
+Hold passes at every corner in both modes, and so do sign-off's clock checks,
+the taps, the port registers and IR drop.
 
 Software
 ========

@@ -888,6 +888,60 @@ core_clk registers and     302.1 to 401.0  219.3 to 299.4  309.0 to 438.7  221.6
 group pins
 =========================  ==============  ==============  ==============  ==============
 
+The trunk as built, on the final extraction of the top of run 19 (route stage
+of f359d73 on the placement and tree of the clean build of 53e41b3, runs/19).
+The trunk is the third plan's: a root mux (AO22x2) at the southwest pin,
+INVx13 SLVT stages on M6 and M7 at most 100 um apart along the west end and
+the channel under the groups, the center node, two half nodes and four slot
+nodes, and an ICGx5 regional gate at each of the eight taps. Every figure
+rests on the abstract SRAM models and is an estimate. Arrivals at the clock
+pins, in ps:
+
+================================  ==========  ==========  ==========
+Pin                               SS          TT          FF
+================================  ==========  ==========  ==========
+Group gate 0 (tap)                260.1       220.0       201.8
+Group gate 1 (tap)                261.4       221.2       202.9
+Group gate 2 (tap)                260.8       220.6       202.3
+Group gate 3 (tap)                259.2       219.1       200.8
+Pair gate 0 (tap)                 260.0       219.9       201.7
+Pair gate 1 (tap)                 261.3       221.1       202.8
+Pair gate 2 (tap)                 261.0       220.8       202.4
+Pair gate 3 (tap)                 259.0       218.9       200.6
+Spread of the eight taps          2.4         2.3         2.4
+Group core_clk pins 0 to 3        288.2 to    241.2 to    219.3 to
+                                  290.8       243.6       221.7
+Message bank clock pins           322.1 to    266.9 to    240.7 to
+                                  326.5       271.1       245.0
+Filter RAM clock pins             370.8 to    306.0 to    274.9 to
+                                  393.7       325.2       292.4
+Group can_clk pins 0 to 3         27.8 to     20.7 to     16.9
+                                  28.0        20.9
+================================  ==========  ==========  ==========
+
+Insertion and skew by kind of sink, in ps. The group flops add the group's own
+tree (runs/18) to its pin's arrival, and the port registers are the top's
+registers that face a group (finish stage) against the group's port
+registers:
+
+=====================================  ===================  ===================  ===================  ========
+Sinks                                  SS                   TT                   FF                   Limit
+=====================================  ===================  ===================  ===================  ========
+Top flops (4,724), insertion           316.4 to 403.8       251.5 to 329.2       212.7 to 292.6       350
+Top flops, skew                        87.4                 77.8                 79.9                 80
+SRAM clock pins, insertion             322.1 to 393.7       266.9 to 325.2       240.7 to 292.4       350
+Group core_clk flops, insertion        406.1 to 442.4       329.5 to 361.5       292.4 to 323.2       600
+Group can_clk flops, insertion         140.1 to 173.1       106.9 to 136.4       89.3 to 118.0        350
+Top registers facing a group           326.1 to 392.2       258.3 to 324.4       221.9 to 292.6
+=====================================  ===================  ===================  ===================  ========
+
+The taps meet their 40 ps at every corner with room to spare, and the top's
+skew meets 80 ps at TT and FF but not at SS. The top's flops miss 350 ps by
+54 ps at SS. This is the best of the three attempts (489.3 ps in runs/14,
+438.7 ps on the global route of runs/17), and the miss stays in
+signoff/pending. The taps came 21 ps earlier on the final extraction than on
+global routing (280.0 to 282.1 ps), the top's registers 22 ps earlier.
+
 RTL freeze
 ==========
 

@@ -43,6 +43,9 @@ Run   Tree                          Level                  Stage         WNS (ps
 18    4c8256f, clean clone          canrx_group            sign-off      +12.8      0         +11.4 (FF) 0         0      4,476        18
 18    53e41b3, clean clone          canrx_group            sign-off      +35.2      0         +11.4 (FF) 0         0      4,440        18
 18    53e41b3, clean clone          canrx                  global route  +11.2      0         -51.7 (FF) 0         n/a    n/a          18
+19    f359d73                       canrx                  global route  +10.6      0         +8.1 (FF)  0         n/a    n/a          19
+19    f359d73                       canrx                  routed        -32.5      -1,383    -6.8 (FF)  0         1      n/a          19
+19    f359d73, f466f37              canrx                  sign-off      -27.6      -388.3    +3.4 (FF)  0         15     n/a          19
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
@@ -68,3 +71,7 @@ Run 18 is two clean ``make signoff`` runs side by side, of 4c8256f and of 53e41b
 tree); the first was stopped after its group had signed off. The group of 53e41b3 failed only sign-off's
 record check until its figures were recorded at 8487986, and then signed off; its row gives that run's
 figures. The top of 53e41b3 stopped at the gate ahead of detailed routing.
+Run 19 is the route stage of f359d73 and the stages after it, on the placement and tree of run 18's top,
+which the clone took from that build with the same inputs. Its shift-mode ECO pass and the stages after it
+were run by hand at f466f37 (runs/19). The sign-off row's hold is shift mode's at FF, and its DRC column the
+router violations that the layout keeps.

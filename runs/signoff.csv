@@ -1,24 +1,24 @@
 name,figure,value
-canrx,bench_filter_decision_cycles,22
-canrx,bench_full_end_ns,59298
-canrx,bench_full_start_ns,19448
+canrx,bench_filter_decision_cycles,23
+canrx,bench_full_end_ns,57858
+canrx,bench_full_start_ns,18008
 canrx,bench_host_beat_gaps,0
 canrx,bench_host_first_beat_cycles,6
-canrx,bench_idle_end_ns,64919
-canrx,bench_idle_start_ns,60919
-canrx,cell_area_um2,5370.92
+canrx,bench_idle_end_ns,63469
+canrx,bench_idle_start_ns,59469
+canrx,cell_area_um2,5449.52
 canrx,core_area_um2,98075.2
 canrx,die_area_um2,99645.2
 canrx,excepted_endpoints,204
 canrx,exceptions,19
-canrx,hold_slack_ns,0.012004
+canrx,hold_slack_ns,0.003404
 canrx,max_delays_ns,1.666
 canrx,period_ns,1.111
-canrx,power_mw,75.8145
-canrx,setup_slack_ns,-0.081583
+canrx,power_mw,77.3989
+canrx,setup_slack_ns,-0.027639
 canrx,synth_cells,24034
-canrx,timed_endpoints,27716
-canrx,wire_length_um,939681
+canrx,timed_endpoints,27708
+canrx,wire_length_um,909468
 canrx_group,bench_filter_decision_cycles,23
 canrx_group,bench_full_end_ns,57858
 canrx_group,bench_full_start_ns,18008
