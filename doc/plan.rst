@@ -252,7 +252,11 @@ delay per um is least near L = 105 um (0.342 ps per um), stays within 3% of
 that from 76 to 126 um, and rises to 0.39 ps per um at 54 um. The trunk keeps
 one inverter every 100 um or less (``TRUNK_SEGMENT``), which gives five steps
 of 76 um on the run to the center. The center-to-half step is 116 um without
-a repeater, since one more stage on each leg would invert the taps. The taps
+a repeater, since one more stage on each leg would invert the taps. On the
+final extraction of run 19 the half node's input sees 109.1 ps of slew at TT
+there, against the 60 ps limit, and it is the top's one clock slew miss
+(runs/19). Two fixes are left to try: a pair of stages on each leg, or one
+center inverter for each leg. The taps
 therefore cannot see the clock much before 580 x 0.34 + 45 ps (root mux) =
 242 ps at SS, and the branching at the center and half nodes adds about 30 ps.
 
