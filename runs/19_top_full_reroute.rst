@@ -159,6 +159,9 @@ flat-timing         FAIL    setup -29.1 ps at SS (26 endpoints), shift-mode hold
                             endpoints inside the groups); functional hold +23.4 / +11.0 ps, shift-mode hold at
                             SS +10.5 ps
 top-slvt            PASS    3.79 % of 37,914 cells
+top-scan-shift      PASS    20 chains, 30,691 flops, through the four groups
+top-idle-power      PASS    3.793 of 29.723 mW at TT, 12.76 % of full load (standard cells; the macros take
+                            1.547 mW idle and 21.849 mW at full load beside them)
 ==================  ======  ===================================================================================
 
 The clock slew miss lies on the trunk itself: the center node drives each half node over 116 um with no
@@ -166,3 +169,6 @@ repeater (doc/plan.rst, section Core clock trunk), and the 109 ps at TT is at th
 flat shift-mode misses are the crossings from can_clk to core_clk registers inside the groups. In shift mode
 both group pins take scan_clk, and the top's balance leaves them further apart than the 30 ps window that
 the group keeps, by up to 14 ps at FF.
+
+The picture runs/canrx_clock.png is ``make top-clock-picture`` of this layout. It shows the macros, the
+groups and the clock nets; at its scale the standard cells show only as the area the clock nets reach.

@@ -8,44 +8,33 @@ as two levels: the channel-group partition `canrx_group` (four channels), harden
 four times, and the top `canrx` with the eight 256x128 message banks, the four 64x256 filter RAMs,
 the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with its regional gates.
 
-![Top, final layout of the clean build of 9ca7087 (runs/14)](runs/canrx_final.png)
+![Top, final layout of run 19 with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
 
-The design is **not signed off**. `canrx_group` is signed off on its own: `signoff run
-signoff/canrx_group.toml` ended SIGNOFF PASS on the layout of commit 143433d (runs/08), again with the same
-figures in clean clones of 8600338 (runs/11), 9ca7087 (runs/14) and e182e55 (runs/17), and on a layout built
-with the shift-mode window and the new ECO route of b4b5fab (runs/16). The last full run of the top is the
-clean build of 9ca7087 (runs/14): SIGNOFF OPEN with 25 checks passed and gatesim (a tool row), slack, clocks
-and electrical open on the pending list, setup at SS missed by 102.9 ps, 232 pins over the slew limit, and
-the clock insertion, skew and port-register targets missed. The RTL is frozen (doc/plan.rst, section RTL
-freeze).
-
-Since runs/14 the flow has taken the third revision of the top's clock plan and the fixes that its trials
-found (runs/16): the tree stage's clock wire estimate is fitted on extraction (16 ohm and 0.16 fF per um), the
-top's branches hang on root buffers beside the trunk's nodes, the tree stage repeats byte for byte from the
-same inputs, the ECO's slew repair sizes the buffers it makes for their wires, repeaters go on nets over
-160 um at global route, the Liberty views of both levels read their routed SPEF (the group's views had been
-written without wires, 117 ps short on `csr_ack`), the ECO route of both levels runs in sessions of their own
-and steps round a pin without access, the group's shift mode keeps 30 ps more hold between its two scan
-clocks, `make handoff` writes constraints with every budget as a figure, and `make signoff` fails unless both
-verdicts are SIGNOFF PASS. `make signoff` of e182e55 (runs/17) signed the group off again, but the top's layout
-stopped in its first ECO pass (EST-0104: the placement estimate that the ECO's repair had been given is not
-accepted under the incremental global route; the ECO now reads the global route's estimate, tried on run 17's
-routed database), so it gave no routed top. On its global route the top's registers lie at 337.6 to
-438.7 ps at SS with 101.1 ps of skew, against 321.1 to 495.0 ps and 173.9 ps in runs/14. Rows below name the
-run of each figure; the top's routed figures are those of runs/14. CI (`.ci/run`, which runs `make ci`)
-passed on a clean clone of commit c9185b4 in 9 min 19 s with an empty HOME and build folder; later commits
-change documents, records and the top's ECO script, which CI does not run.
+The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off: its layout of the
+clean build of 53e41b3, with a core_clk tree of two SLVT roots, ended SIGNOFF PASS with 28 checks passed at
+commit 8487986 (runs/18), and every own check of the group passes on it. The top's last layout is run 19: the
+route stage of f359d73 on the placement and tree of 53e41b3's clean build, with its shift-mode ECO pass and
+the stages after it run by hand at f466f37 (runs/19). Its sign-off ended SIGNOFF FAIL with 23 checks passed.
+It misses setup at SS by 27.6 ps, keeps 15 router violations at one spot of the channel (6 shorts, which
+fail routing, drc and lvs), and has 4 pins over the slew limit at SS. The top's clock misses its 350 ps
+limit by 54 ps, its skew limit at SS by 7 ps and the clock slew limit at TT at one trunk node. Hold, sign-off's
+clock checks, the taps, the top-to-group port registers, IR drop and power pass. No `make signoff` has run in
+full on the current flow: the clean run of 53e41b3 (runs/18) stopped at its top's global route, which the
+route stage of f359d73 fixes. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 3214fd7 with an
+empty HOME and build folder; the later commits change the top's route and ECO scripts, `make signoff`,
+records and documents, none of which CI runs. Figures below name their run; every top figure rests on the
+abstract SRAM models and is an estimate.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained host read, cycles without a beat | 0 | 0 | bench test=workload |
-| First read beat after AR, uncontended | 6 cycles | 6 | bench test=latency |
+| Sustained host read, cycles without a beat | 0 | 0 | bench test=workload, 3214fd7 |
+| First read beat after AR, uncontended | 6 cycles | 6 | bench test=latency, 3214fd7 |
 | Header decision, uncontended, from the word-0 handshake | 24 cycles | 23 (22 before the bench's register master moved off the clock edge) | bench test=latency, 3214fd7 |
 | Line / branch coverage (top bench, both levels) | 90 % | 99.8 % / 99.7 % (group alone 100 / 100 %) | CI of 3214fd7, runs/18 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 / 19 of 20 group | CI of 3214fd7, runs/18 |
-| Group cells at synthesis (planned 24,000) | 48,000 | 24,031 | runs/08 |
+| Group cells at synthesis (planned 24,000) | 48,000 | 24,031 | runs/08, runs/18 |
 | Top's own cells at synthesis (planned 17,000) | 34,000 | 21,474 logic cells | runs/10 |
 | Group setup at SS / hold at FF, routed, both modes | 0 ps | +35.2 / +11.4 ps (sign-off) | runs/18 |
 | Group core_clk insertion from its pin (plan's share) / can_clk insertion, SS | 160 / 350 ps | 151.6 / 145.1 ps | runs/18 |
@@ -53,66 +42,58 @@ change documents, records and the top's ECO script, which CI does not run.
 | Group clock slew at every clock pin, TT | 60 ps | 51.5 ps (`make group-clocks`) | runs/18 |
 | Group static IR drop | 1.0 % | 0.15 % | runs/18 |
 | Group idle power against full load | 15 % | 2.77 % (0.127 of 4.567 mW at TT) | runs/18 |
-| SLVT share of cells | 25 % | 5.07 % group routed (`make group-slvt`), 4.59 % top routed (`make top-slvt`, clean build of 9ca7087) | runs/18, runs/14 |
-| core_clk trunk taps matched, SS / TT / FF | 40 ps | 21.2 / 19.1 / 18.3 ps on the final extraction of 9ca7087 (taps at 274.5 to 295.7 ps at SS); 2.1 ps at SS and FF on the global route of e182e55 (taps at 280.9 to 283.1 ps), estimate | runs/14, runs/17 |
-| core_clk insertion at top flops and SRAM pins, SS | 350 ps | up to 489.3 ps at the top flops and 444.3 ps at the SRAM pins; 438.7 and 420.8 ps on the global route of e182e55, estimate | runs/14, runs/17 |
-| core_clk skew within the top, SS | 80 ps | 158.5 ps; 101.1 ps on the global route of e182e55, estimate | runs/14, runs/17 |
-| core_clk insertion at group flops, SS | 600 ps | 468.4 to 490.2 ps, estimate | runs/14 |
-| Top and group port registers, SS | 100 ps | 129.3 to 144.8 ps, estimate | runs/14 |
-| Top's port registers around their mean clock arrival, SS (sign-off) | 55.6 ps | 66.0 ps, 4 of 535 over | runs/14 |
-| Top setup / hold, routed | 0 ps | -102.9 ps setup at SS (total -182.4 ps), hold +28.9 / +19.0 / +12.0 ps at SS / TT / FF (sign-off +12.0 ps); 38db918: -81.6 ps, estimate | runs/14, runs/13 |
-| Top flat setup at SS / hold at FF, both netlists | 0 ps | -115.5 / +11.2 ps functional, shift-mode hold -61.4 ps at FF inside the groups, estimate | runs/14 |
-| Top router violations, slew misses at SS | 0 | 0, 232 pins (worst 0.509 ns) | runs/14 |
-| Top idle power against full load | 15 % | 13.49 % (3.92 of 29.05 mW at TT), estimate | runs/14 |
-| Top static IR drop | 2.0 % | 0.95 % (VSS; VDD 0.77 %), sign-off, estimate | runs/14 |
+| SLVT share of cells | 25 % | 5.07 % group, 3.79 % top (`make group-slvt`, `make top-slvt`) | runs/18, runs/19 |
+| core_clk trunk taps matched, SS / TT / FF | 40 ps | 2.4 / 2.3 / 2.4 ps (taps at 259.0 to 261.4 ps at SS) | runs/19 |
+| core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 403.8 / 392.9 ps (329.2 / 324.6 ps at TT) | runs/19 |
+| core_clk skew within the top, SS / TT / FF | 80 ps | 87.4 / 77.8 / 79.9 ps | runs/19 |
+| core_clk insertion at group flops, SS | 600 ps | 416.6 to 419.3 ps | runs/19 |
+| core_clk skew within each group, SS | 80 ps | 33.7 ps | runs/19 |
+| Top and group port registers, SS / TT / FF | 100 ps | 78.0 to 83.0 / 77.4 to 79.8 / 81.9 to 84.3 ps | runs/19 |
+| can_clk insertion / skew per group, SS | 350 / 80 ps | 162.9 to 163.4 / 32.8 ps | runs/19 |
+| Clock slew at every clock tree pin, TT | 60 ps | 109.1 ps at the trunk's half node (44.3 ps at the worst register) | runs/19 |
+| Regional gate enables and their copies, setup at their own gate's clock | 0 ps | +29.4 ps at SS, +477.5 ps at FF (35 gates and copies) | runs/19 |
+| Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | -27.6 ps (26 endpoints, -388.3 ps in all) / +3.4 ps (shift mode, FF) | runs/19 |
+| Top flat setup at SS / hold at FF, both netlists | 0 ps | -29.1 / +11.0 ps functional, shift-mode hold -14.2 ps at FF inside the groups | runs/19 |
+| Top router violations / pins over the slew limit at SS | 0 | 15 (6 shorts) / 4 (worst 0.387 ns against 0.32) | runs/19 |
+| Top idle power against full load | 15 % | 12.76 % (3.79 of 29.72 mW at TT, standard cells) | runs/19 |
+| Top static IR drop | 2.0 % | 1.00 % (sign-off) | runs/19 |
 
 ## Status
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst),
 the Murphi models of the FIFO index protocol (`make model`), the RTL of both levels, the reference model
-and the self-checking testbench, constraints for the func and shift modes of both levels, and the
-whole group: scan, clock trees, routing, hold and setup repair on the routed database, GDS, views for
-the top (LEF, and Liberty at SS, TT and FF, each corner in a session of its own), and its sign-off
-(SIGNOFF PASS, recorded in runs/signoff.csv). The project's own checks exist at both levels, each with
-a self-test that fails on a bad input: scan flush of every chain, four-state simulation, SLVT share,
-clock insertion, skew, tap matching and slew at every corner, flat timing across the hierarchy, and
-idle power by clock domain. `make signoff` rebuilds both levels to GDS, runs sign-off of both and these
-checks, and gathers the hand-off folders; it ran in full in a clean clone of 9ca7087 (runs/14). `make
-handoff` gathers each level's GDS, LEF, Liberty, netlist, SPEF and constraints. The top runs through the
-whole flow to GDS and views with no router violation, and its sign-off run in the clean build passed size,
-design, equivalence, structure (axi_wlast listed under [[allow]]), bench, coverage, the RTL checks,
-crossings (the top's entries written), grid, placement, mutants, LVS, macros, drc, power, parasitics,
-corners, constraints, exceptions, sdc, IR drop, routing, levels, goals and record, and lock in the working
-tree. The RTL is frozen at commit 274a552, with coverage in CI.
+and the self-checking testbench, constraints for the func and shift modes of both levels, and the whole
+group: scan, clock trees, routing, hold and setup repair on the routed database, GDS, views for the top
+(LEF, and Liberty at SS, TT and FF, each corner in a session of its own), its hand-off folder (`make
+group-handoff` of the layout of 53e41b3 at f359d73, with both modes' constraints resolved and checked with
+the sign-off installation hidden), and its sign-off (SIGNOFF PASS, recorded in runs/signoff.csv). The
+project's own checks exist at both levels, each with a self-test that fails on a bad input: scan flush of
+every chain, four-state simulation, SLVT share, clock insertion, skew, tap matching and slew at every corner,
+flat timing across the hierarchy, and idle power by clock domain. The top's sign-off passes lock, size,
+design, structure, equivalence, bench, gate-level simulation of both netlists, coverage, the RTL checks,
+crossings, placement, macros, grid, power, parasitics, corners, mutants, constraints, exceptions, sdc, IR
+drop, levels and goals on run 19, and its own scan flush, SLVT count and idle power pass there. The RTL is
+frozen at commit 274a552.
 
-Open, with the top's sign-off rows in signoff/pending (figures of the clean build of 9ca7087, runs/14, unless
-named):
+Open, each with its row in signoff/pending (figures of run 19):
 
-- The top's clock targets. Three well-founded attempts have missed the 350 ps limit at the top's registers:
-  the plan's first split (runs/14, up to 489.3 ps), the trials of runs/15, and the third plan of runs/16 and
-  runs/17 (up to 438.7 ps on global routing). The trunk from the southwest pin cannot reach its taps much
-  before 270 ps on routed wires, and a register behind a gate, one buffer and a leaf lands about 100 ps later
-  (doc/plan.rst, section Core clock trunk). A trunk through the SRAM band was 72 ps slower on global routing,
-  since the signals crossing the banks fill its M6. The skew within the top (101.1 ps on global routing, against
-  80), the top-to-group port registers (129 to 145 ps in runs/14, against 100), sign-off's spread of the top's
-  port registers (66.0 ps against 55.6) and the clock slew at TT (158.1 ps in runs/14, against 60) stay open
-  with it until run 17's final figures are in.
-- Setup at SS misses by 102.9 ps in sign-off (a crossbar input's urgent flag into bank port 0's write data,
-  through two BUFx2 that the ECO's repair had sized without their wires) and by 115.5 ps flat (group 3's
-  csr_ack into the CSR read data, where the top had read the group's arc without wires). Both causes are fixed
-  in the flow; run 17 shows what is left.
-- 232 pins over the slew limit at SS in runs/14 (worst 0.509 ns). Detailed routing detours some nets to five
-  times their span in the crowded band, and the ECO had sized its buffers for no wire. Both are addressed in
-  the flow; run 17 shows what is left.
-- Flat shift-mode hold inside the groups (-61.4 ps at FF in runs/14). The scan clock's balance now uses the
-  fitted wire model, and the group keeps a 30 ps window between its two scan clocks (b4b5fab, signed off in
-  runs/16); run 17 stands on the group without the window, and no top has been built on the new group yet.
-- Sign-off's gate-level simulation of the synthesized top stops at its first register access. The cause is
-  the simulator's scheduling of a nonblocking write in a bench task called from a class, shown by a 50-line
-  case in tests/cases; the netlist needs no fix, and the row stays a tool row (runs/16).
-- The group's core_clk tree takes 185.7 ps from its pin against the plan's 160 ps share, and its root net's
-  loads see 74.5 ps of slew at TT (`make group-clocks` fails). A trial tree on the branch trial/group-tree
-  reached 150.4 ps and 52.0 ps on its detailed route, but its layout was not finished (runs/16).
+- The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
+  first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/19, 403.8 ps).
+  The trunk from the southwest pin reaches its taps at about 260 ps on routed wires, and a register behind a
+  gate, a buffer and a leaf lands about 100 ps later (doc/plan.rst, section Core clock trunk). The skew at SS
+  (87.4 ps) goes with it.
+- The clock slew at TT is 109.1 ps at the input of the trunk's half node, which the center node drives over
+  116 um without a repeater.
+- Setup at SS misses by 27.6 ps on 26 endpoints, the worst from a crossbar input's urgent flag into another
+  input's tail data, after the functional ECO pass had repaired it to +10.1 ps on its extraction before its
+  route.
+- 15 router violations (6 shorts) at one spot of the channel, about 2 um across, left by the functional ECO
+  pass's route. The shift pass, which would have routed them again, changed nothing: the global route that it
+  takes from the routed wires missed pins of four nets, and its repair now stops before any change there
+  (f466f37). They fail routing, drc and lvs.
+- 4 pins over the slew limit at SS (worst 0.387 ns against 0.32), from 232 in runs/14.
+- Flat shift-mode hold inside the groups, -14.2 ps at FF (from -61.4 ps in runs/14), where the scan clock
+  reaches the group's two clock pins further apart than the group's 30 ps window.
 - The group's gate stays open through whole frames, 84 % of the full-load window (runs/10).
 
 ## Use
@@ -133,7 +114,7 @@ platform at `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache fold
 | `make group-scan-shift`, `make xcheck`, `make group-slvt` | The project's own scan flush, four-state simulation and SLVT count, each with a self-test (`make checks-selftest`) |
 | `make group-clocks`, `make top-clocks`, `make flat-timing` | The project's own clock insertion, skew and slew check of each routed level, and flat timing of the top with the groups' netlists and SPEF, each with a self-test (`make clock-check-selftest`, `make flat-timing-selftest`) |
 | `make group-idle-power`, `make top-idle-power` | Idle against full-load standard-cell power at TT from the gate-level workload, by clock domain (self-test `make idle-power-selftest`) |
-| `make pictures`, `make top-route-picture` | The small layout pictures under runs/ (the first from the final pictures of both levels and the top's placement, the second from the top's routed database before its ECO passes) |
+| `make pictures`, `make top-route-picture`, `make top-clock-picture` | The small layout pictures under runs/ (the first from the final pictures of both levels and the top's placement, the second from the top's routed database before its ECO passes, the third from the top's final database with the signal wiring and the M8 and M9 mesh hidden) |
 
 Stages are redone when the content of their inputs changes, and each saves a database under
 `build/<level>/`.
