@@ -350,9 +350,9 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - High
      - The idle-power check counts the copies with the free-running branches
        of core_clk.
-     - ``make top-idle-power`` on the routed top of 9ca7087: 3.92 of
-       29.05 mW, 13.49 % of full load at TT, with 2.84 mW of it in clock-tree
-       cells (runs/14, estimate)
+     - ``make top-idle-power`` on the routed top of run 19: 3.79 of
+       29.72 mW, 12.76 % of full load at TT, with 2.72 mW of it in clock-tree
+       cells (runs/19, estimate)
    * - Copy figures missing
      - The plan gave no count of copies, no target and no latency for them.
      - Medium

@@ -241,9 +241,8 @@ Standard cells, idle                          0.51 mW budget, plus the
 
 Sign-off's power of the whole block in the bench workload at TT is 77.4 mW
 (runs/19), an estimate since it rests on the SRAM models. The standard cells
-of the top take 29.05 mW at full load and 3.92 mW idle (13.49 %, runs/14, on
-the group of that build), and a group of 53e41b3 4.57 mW and 0.127 mW (2.77 %,
-runs/18). The split by clock domain is in the plan (section Power).
+of the top take 29.72 mW at full load and 3.79 mW idle (12.76 %, runs/19),
+and a group of 53e41b3 4.57 mW and 0.127 mW (2.77 %, runs/18). The split by clock domain is in the plan (section Power).
 
 Keep-outs and layers
 ====================

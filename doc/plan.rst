@@ -733,30 +733,28 @@ The measured split comes from ``make group-idle-power`` and ``make
 top-idle-power``, which simulate the bench's workload on a level's final
 netlist, annotate the switching of the full-load and idle windows and report
 standard-cell power at TT with the level's SPEF. The group's figures are from
-the final layout of 53e41b3 with the bench of 3214fd7 (runs/18). The top's
-are from the last routed top, the clean build of 9ca7087 (runs/14), and rest
-on the abstract SRAM models, so they are estimates. The top's macros take
-1.55 mW idle and 21.85 mW at full load beside these figures.
+the final layout of 53e41b3 with the bench of 3214fd7 (runs/18), and the top's
+from the final layout of run 19 on that group (runs/19). The top's figures rest
+on the abstract SRAM models, so they are estimates, and its macros take
+1.55 mW idle and 21.85 mW at full load beside them.
 
 =======================  ====================  ====================
 Clock domain, TT         Group, idle / full    Top, idle / full
 =======================  ====================  ====================
-core_clk, top's own      n/a                   3.591 / 11.974 mW
-core_clk, in the groups  0.052 / 4.492 mW      0.094 / 16.846 mW
-can_clk                  0.074 / 0.073 mW      0.205 / 0.204 mW
-cfg_clk                  n/a                   0.021 / 0.021 mW
-Several or none          0.001 / 0.001 mW      0.008 / 0.008 mW
-Standard cells           0.127 / 4.567 mW      3.918 / 29.052 mW
-Idle against full load   2.77%                 13.49%
+core_clk, top's own      n/a                   3.258 / 11.440 mW
+core_clk, in the groups  0.052 / 4.492 mW      0.207 / 17.956 mW
+can_clk                  0.074 / 0.073 mW      0.297 / 0.296 mW
+cfg_clk                  n/a                   0.023 / 0.023 mW
+Several or none          0.001 / 0.001 mW      0.007 / 0.008 mW
+Standard cells           0.127 / 4.567 mW      3.793 / 29.723 mW
+Idle against full load   2.77%                 12.76%
 =======================  ====================  ====================
 
-Of the top's idle figure, 2.84 mW is in clock-tree cells, nearly all of them
+Of the top's idle figure, 2.72 mW is in clock-tree cells, nearly all of them
 the top's own: the trunk, the free-running branches, and the copies of the
 regional gates with their pads. The budget above gave the trunk and the
-free-running branches and flops 0.36 mW. The top stays 1.5 points under the
+free-running branches and flops 0.36 mW. The top stays 2.2 points under the
 limit.
-The top's figures of the four groups are from the group of 9ca7087, whose
-core_clk tree had one LVT root.
 
 Protocol models
 ===============
