@@ -750,9 +750,10 @@ Standard cells           0.127 / 4.567 mW      3.793 / 29.723 mW
 Idle against full load   2.77%                 12.76%
 =======================  ====================  ====================
 
-Of the top's idle figure, 2.72 mW is in clock-tree cells, nearly all of them
-the top's own: the trunk, the free-running branches, and the copies of the
-regional gates with their pads. The budget above gave the trunk and the
+Of the top's idle figure, 2.72 mW is in clock-tree cells. The four groups hold
+about 0.33 mW of it (0.082 mW each on their own), and the rest is the top's
+own: the trunk, the free-running branches, and the copies of the regional
+gates with their pads. The budget above gave the trunk and the
 free-running branches and flops 0.36 mW. The top stays 2.2 points under the
 limit.
 
