@@ -20,9 +20,8 @@ fail routing, drc and lvs), and has 4 pins over the slew limit at SS. The top's 
 limit by 54 ps, its skew limit at SS by 7 ps and the clock slew limit at TT at one trunk node. Hold, sign-off's
 clock checks, the taps, the top-to-group port registers, IR drop and power pass. No `make signoff` has run in
 full on the current flow: the clean run of 53e41b3 (runs/18) stopped at its top's global route, which the
-route stage of f359d73 fixes. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 3214fd7 with an
-empty HOME and build folder; the later commits change the top's route and ECO scripts, `make signoff`,
-records and documents, none of which CI runs. Figures below name their run; every top figure rests on the
+route stage of f359d73 fixes. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 81c4cb3 with an
+empty HOME and build folder; the later commits change only records and documents. Figures below name their run; every top figure rests on the
 abstract SRAM models and is an estimate.
 
 ## Targets and results
