@@ -172,3 +172,19 @@ the group keeps, by up to 14 ps at FF.
 
 The picture runs/canrx_clock.png is ``make top-clock-picture`` of this layout. It shows the macros, the
 groups and the clock nets; at its scale the standard cells show only as the area the clock nets reach.
+
+The pass without a repair still routes
+--------------------------------------
+
+Since the shift pass of f466f37 does no detailed route where it repairs nothing, the 15 violations that the
+functional pass left stayed in the layout. In f466f37's successor the pass without a repair changes no cell
+but still runs the ECO's detailed route. It was run on a copy of this layout's functional-pass database, in a
+scratch folder, with the shift pass's settings::
+
+    No repair after routing in shift mode: 4 nets without a whole global route (EST-0026)
+    Repair after routing in shift mode: 0 nets routed again
+    15. 15. 15. 15. 7. 7. 3. 3. 1. 1. 1.
+    Router violations after the repair in shift mode: 1 after at most 10 passes, left in the database
+
+One M3 spacing violation is left of the 15. That database was not taken through the finish stage, views or
+sign-off, so run 19's figures above stand.

@@ -64,27 +64,23 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   # The global route that the session takes from the routed wires can miss a pin of a net (EST-0026), and
   # repair_design then stops on that net (RSZ-0074) after it has put in some of its buffers. On the shift pass of
   # f359d73 it missed pins of 4 nets after the functional pass had left 15 router violations, and rerouting them
-  # made it miss pins of many more. The pass then changes nothing: it puts its fill back and writes the database
-  # as the previous pass left it, and sign-off judges what is left.
+  # made it miss pins of many more. The pass then changes no cell, and only routes again, so that the violations
+  # that the previous pass left are still worked on.
   set missing [lsort -unique [regexp -all -inline -line {in net \S+\.$} $text]]
   if {[llength $missing]} {
     puts "No repair after routing in $mode mode: [llength $missing] nets without a whole global route (EST-0026)"
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-    source flow/eco_write.tcl
-    exit 0
+  } else {
+    if {$repair_electrical} {
+      # The scan enable is constant in either mode and the resizer skips constant nets, so it is freed here.
+      unset_case_analysis [get_ports scan_en]
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+      set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    }
+    if {$repair_setup} {
+      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+    }
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
   }
-  if {$repair_electrical} {
-    # The scan enable is constant in either mode and the resizer skips constant nets, so it is freed here.
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
-  }
-  if {$repair_setup} {
-    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
-  }
-  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
   # Only new and resized cells move: every other placed cell is held firm while they are legalized, and the moving
   # cells keep a site clear on each side. On a copy of run 12's routed database that did not keep the router from

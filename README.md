@@ -21,7 +21,8 @@ limit by 54 ps, its skew limit at SS by 7 ps and the clock slew limit at TT at o
 clock checks, the taps, the top-to-group port registers, IR drop and power pass. No `make signoff` has run in
 full on the current flow: the clean run of 53e41b3 (runs/18) stopped at its top's global route, which the
 route stage of f359d73 fixes. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 81c4cb3 with an
-empty HOME and build folder; the later commits change only records and documents. Figures below name their run; every top figure rests on the
+empty HOME and build folder; the later commits change records, documents and the top's ECO script, which CI
+does not run. Figures below name their run; every top figure rests on the
 abstract SRAM models and is an estimate.
 
 ## Targets and results
@@ -88,8 +89,9 @@ Open, each with its row in signoff/pending (figures of run 19):
   route.
 - 15 router violations (6 shorts) at one spot of the channel, about 2 um across, left by the functional ECO
   pass's route. The shift pass, which would have routed them again, changed nothing: the global route that it
-  takes from the routed wires missed pins of four nets, and its repair now stops before any change there
-  (f466f37). They fail routing, drc and lvs.
+  takes from the routed wires missed pins of four nets. Such a pass now changes no cell and still routes,
+  which left 1 of the 15 on a copy of the database, not yet taken through sign-off. They fail routing, drc and
+  lvs.
 - 4 pins over the slew limit at SS (worst 0.387 ns against 0.32), from 232 in runs/14.
 - Flat shift-mode hold inside the groups, -14.2 ps at FF (from -61.4 ps in runs/14), where the scan clock
   reaches the group's two clock pins further apart than the group's 30 ps window.
