@@ -177,7 +177,7 @@ The pass without a repair still routes
 --------------------------------------
 
 Since the shift pass of f466f37 does no detailed route where it repairs nothing, the 15 violations that the
-functional pass left stayed in the layout. In f466f37's successor the pass without a repair changes no cell
+functional pass left stayed in the layout. Since e45763a the pass without a repair changes no cell
 but still runs the ECO's detailed route. It was run on a copy of this layout's functional-pass database, in a
 scratch folder, with the shift pass's settings::
 
