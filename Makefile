@@ -164,36 +164,44 @@ targets-selftest: $(BUILD)/canrx_group/place.odb
 
 # Clock tree, routing and layout of each level
 # Each stage reads the database of the one before and the constraints. Hold is repaired in shift mode after the
-# functional repair of the tree, and checked on the extracted route in each mode in turn, and the last pass writes the final database with its DEF and netlist. Finishing extracts and
-# reports them, and the GDS is streamed from the DEF.
+# functional repair of the tree, and checked on the extracted route in each mode in turn (the top adds a last
+# functional pass, flow/canrx.mk), and the last pass writes the final database with its DEF and netlist. Finishing
+# extracts and reports them, and the GDS is streamed from the DEF.
 LAYOUT_STAGES := cts shift_hold route eco_func eco_shift finish
 cts.script = cts
 shift_hold.script = shift_hold
 route.script = route
 eco_func.script = eco
 eco_shift.script = eco
+eco_setup.script = eco
 finish.script = finish
 cts.upstream = place.odb
 shift_hold.upstream = cts.odb
 route.upstream = shift_hold.odb
 eco_func.upstream = route.odb
 eco_shift.upstream = eco.odb
+eco_setup.upstream = shift.odb
 finish.upstream = final.odb
 cts.constraints = func
 shift_hold.constraints = shift
 route.constraints = func
 eco_func.constraints = func shift
 eco_shift.constraints = func shift
+eco_setup.constraints = func shift
 finish.constraints = func
 cts.products = cts.odb
 shift_hold.products = shift_hold.odb
 route.products = route.odb route.spef
 eco_func.products = eco.odb eco.spef
 eco_shift.products = final.odb final.spef final.def final.v
+eco_setup.products = final.odb final.spef final.def final.v
 finish.products = reports/final.rpt
 
 # A level's own script for a stage, where flow/LEVEL/ has one, takes the place of the shared script. LEVEL.STAGE.sources
-# names the further files that a stage reads, and every level has its blocks' views as inputs.
+# names the further files that a stage reads, and every level has its blocks' views as inputs. A level can name its
+# own list of stages (LEVEL.layout_stages) and a stage's own products (LEVEL.STAGE.products).
+level_stages = $(or $($(1).layout_stages),$(LAYOUT_STAGES))
+stage_products = $(or $($(1).$(2).products),$($(2).products))
 layout_script = $(or $(wildcard flow/$(1)/$($(2).script).tcl),flow/$($(2).script).tcl)
 stream_script = $(or $(wildcard flow/$(1)/stream.py),flow/stream.py)
 
@@ -204,14 +212,14 @@ $(BUILD)/$(1)/$(2).inputs: FORCE $(BUILD)/$(1)/$($(2).upstream) $($(1).block_vie
 	  flow/load_corners.tcl $(foreach mode,$($(2).constraints),constraints/$(1)_$(mode).sdc) $($(1).block_views) \
 	  $(BUILD)/$(1)/$($(2).upstream)
 
-$(addprefix $(BUILD)/$(1)/,$($(2).products)) &: $(BUILD)/$(1)/$(2).inputs
+$(addprefix $(BUILD)/$(1)/,$(call stage_products,$(1),$(2))) &: $(BUILD)/$(1)/$(2).inputs
 	env $(call stage_env,$(1),$(2)) $(OPENROAD) -no_init -no_splash -exit $(call layout_script,$(1),$(2)) \
 	  > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 	@grep -E "^(Clock tree|tree|cts|placed|global_route|repaired|routed|Repair after|Router|final)" $(BUILD)/$(1)/$(2).log \
 	  | tee $(if $(filter finish,$(2)),$(BUILD)/$(1)/reports/final.rpt,/dev/null)
 
 .PHONY: $($(1).prefix)-$(2)
-$($(1).prefix)-$(2): $(addprefix $(BUILD)/$(1)/,$($(2).products))
+$($(1).prefix)-$(2): $(addprefix $(BUILD)/$(1)/,$(call stage_products,$(1),$(2)))
 endef
 
 # The GDS of a level holds the GDS of its hardened blocks, which LEVEL.stream_inputs names.
@@ -229,7 +237,7 @@ $($(1).prefix)-gds: $(BUILD)/$(1)/final.gds
 $($(1).prefix)-layout: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/final.rpt
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(call level_stages,$(level)),$(eval $(call layout_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call stream_rules,$(level))))
 
 clean-flow:

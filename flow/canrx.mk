@@ -94,13 +94,26 @@ canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_lay
   $(canrx.threads)
 canrx.route.sources = flow/canrx/clock_report.tcl
 
-# Hold on the extracted route, functional mode then shift mode
+# Hold on the extracted route, functional mode then shift mode, and a last functional pass
 canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= ECO_ROUTE_PASSES=10 \
   ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 canrx.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx.eco)
-canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=final $(canrx.eco)
+canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=shift $(canrx.eco)
 canrx.eco_func.sources = flow/eco_route.tcl flow/eco_write.tcl
 canrx.eco_shift.sources = flow/eco_route.tcl flow/eco_write.tcl
+canrx.eco_shift.products = shift.odb shift.spef
+# A last functional pass, on the extraction of the shift pass's route. In run 19 the functional pass's repair
+# reached +10.1 ps of setup on its own estimate, but the buffer that its electrical repair had put on a net of 87
+# loads came out 26 ps slower once routed, and sign-off read -27.6 ps on that path. This pass repairs what is left
+# of slew and capacitance, then setup against a 20 ps margin by cell size, threshold voltage and pin order only
+# (ECO_SETUP_MOVES=sizing), so that the setup repair makes no new net whose wire it would have to estimate, and
+# then hold in functional mode.
+canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
+canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
+  ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
+canrx.eco_setup.sources = flow/eco_route.tcl flow/eco_write.tcl
+canrx.eco_setup.products = final.odb final.spef final.def final.v
 
 # Final figures, with the trunk's taps at each corner
 canrx.finish = CORNERS='SS TT FF' $(canrx.threads)

@@ -1,6 +1,8 @@
 # Detailed route of an ECO pass in a session of its own, from the pass's legalized database
 set out $::env(OUT_DIR)
 set mode $::env(MODE)
+# The pass's files carry its name, ECO_PASS where the calling pass sets it, else its mode.
+set pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne "" ? $::env(ECO_PASS) : $mode}]
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 read_db $::env(ECO_PLACED)
@@ -53,7 +55,7 @@ if {[llength $::env(ECO_BLOCKED)]} {
 # route runs to its end and must leave none.
 set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : ""}]
 utl::redirectStringBegin
-set failed [catch {detailed_route -output_drc $out/reports/eco_${mode}_drc.rpt \
+set failed [catch {detailed_route -output_drc $out/reports/eco_${pass}_drc.rpt \
   {*}[expr {$passes eq "" ? {} : [list -droute_end_iter $passes]}] -verbose 1} message]
 set text [utl::redirectStringEnd]
 puts $text
@@ -61,19 +63,19 @@ if {$failed} {
   set blocked [lsort -unique [lmap {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} \
     $text] {set name}]]
   if {[llength $blocked]} {
-    set file [open $out/eco_${mode}_blocked.txt w]
+    set file [open $out/eco_${pass}_blocked.txt w]
     puts $file $blocked
     close $file
   }
   error $message
 }
-set report [open $out/reports/eco_${mode}_drc.rpt]
+set report [open $out/reports/eco_${pass}_drc.rpt]
 set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
 close $report
 if {$passes eq ""} {
   puts "Router violations after the repair in $mode mode: $violations"
   if {$violations > 0} {
-    write_db $out/eco_${mode}_failed.odb
+    write_db $out/eco_${pass}_failed.odb
     error "detailed route left $violations violations"
   }
 } else {

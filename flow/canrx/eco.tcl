@@ -6,6 +6,9 @@
 set start $::env(ECO_FROM).odb
 source flow/load_corners.tcl
 set mode $::env(MODE)
+# A pass is named by its mode, or by ECO_PASS where two passes run in one mode; its files carry that name.
+set pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne "" ? $::env(ECO_PASS) : $mode}]
+set ::env(ECO_PASS) $pass
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -19,7 +22,7 @@ read_sdc constraints/${level}_$mode.sdc
 if {$mode eq "func"} {
   shift_hold_budgets
 }
-report_corner_slack "routed $mode"
+report_corner_slack "routed $pass"
 
 # Setup and hold repair
 # The global-route estimate put the core inputs' hold about 5 ps better than extraction, and in shift mode the
@@ -77,7 +80,15 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
       set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
     }
     if {$repair_setup} {
-      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+      # ECO_SETUP_MOVES=sizing keeps the setup repair to cell size, threshold voltage and pin order, so that it
+      # makes no net and removes none.
+      set moves {}
+      if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) eq "sizing"} {
+        set moves {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+      } elseif {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
+        error "ECO_SETUP_MOVES=$::env(ECO_SETUP_MOVES): only sizing is known"
+      }
+      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$moves -verbose
     }
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
   }
@@ -130,7 +141,7 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
     }
   }
   puts "Repair after routing in $mode mode: [dict size $touched] nets routed again"
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$mode.rpt
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$pass.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
@@ -140,20 +151,20 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   # second start in the same session routed the whole top again. Each start therefore runs in a session of its
   # own from the database written here, whose wires are whole, and writes the pass's results; after such a stop
   # the next start clears room around the cells named.
-  write_db $out/eco_${mode}_placed.odb
-  set ::env(ECO_PLACED) $out/eco_${mode}_placed.odb
+  write_db $out/eco_${pass}_placed.odb
+  set ::env(ECO_PLACED) $out/eco_${pass}_placed.odb
   set blocked {}
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set ::env(ECO_BLOCKED) $blocked
-    file delete $out/eco_${mode}_blocked.txt
+    file delete $out/eco_${pass}_blocked.txt
     flush stdout
     if {![catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr}]} {
       exit 0
     }
-    if {![file exists $out/eco_${mode}_blocked.txt]} {
+    if {![file exists $out/eco_${pass}_blocked.txt]} {
       error "the ECO's detailed route stopped in $mode mode"
     }
-    set file [open $out/eco_${mode}_blocked.txt]
+    set file [open $out/eco_${pass}_blocked.txt]
     set names [read -nonewline $file]
     close $file
     puts "Start $attempt of the ECO's detailed route found no pin access at: $names"
