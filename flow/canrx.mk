@@ -107,7 +107,8 @@ canrx.eco_shift.products = shift.odb shift.spef
 # loads came out 26 ps slower once routed, and sign-off read -27.6 ps on that path. This pass repairs what is left
 # of slew and capacitance, then setup against a 20 ps margin by cell size, threshold voltage and pin order only
 # (ECO_SETUP_MOVES=sizing), so that the setup repair makes no new net whose wire it would have to estimate, and
-# then hold in functional mode.
+# then hold in functional mode. Where the session's global route misses pins of some nets (EST-0026), as after the
+# shift pass of run 19, the electrical repair is left out, since it stops on such nets, and those nets are held.
 canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
 canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \

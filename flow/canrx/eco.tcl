@@ -63,15 +63,42 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
     read_spef -corner $corner $out/$::env(ECO_FROM).spef
   }
 
-  # Pass without a repair
+  # Nets without a whole global route
   # The global route that the session takes from the routed wires can miss a pin of a net (EST-0026), and
   # repair_design then stops on that net (RSZ-0074) after it has put in some of its buffers. On the shift pass of
   # f359d73 it missed pins of 4 nets after the functional pass had left 15 router violations, and rerouting them
-  # made it miss pins of many more. The pass then changes no cell, and only routes again, so that the violations
-  # that the previous pass left are still worked on.
-  set missing [lsort -unique [regexp -all -inline -line {in net \S+\.$} $text]]
-  if {[llength $missing]} {
+  # made it miss pins of many more. Such a pass repairs nothing and only routes again, so that the violations that
+  # the previous pass left are still worked on. A pass whose setup repair is by sizing alone builds no tree from
+  # the global route, so it still sizes for setup with those nets held, and repairs hold where it can.
+  set missing [lsort -unique [lmap {match name} [regexp -all -inline -line {in net (\S+)\.$} $text] {set name}]]
+  set sizing [expr {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) eq "sizing"}]
+  if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ni {"" sizing}} {
+    error "ECO_SETUP_MOVES=$::env(ECO_SETUP_MOVES): only sizing is known"
+  }
+  # ECO_SETUP_MOVES=sizing keeps the setup repair to cell size, threshold voltage and pin order, so that it makes
+  # no net and removes none.
+  set moves [expr {$sizing ? {-skip_buffering -skip_buffer_removal -skip_gate_cloning} : {}}]
+  if {[llength $missing] && !$sizing} {
     puts "No repair after routing in $mode mode: [llength $missing] nets without a whole global route (EST-0026)"
+  } elseif {[llength $missing]} {
+    puts "Sizing only after routing in $pass pass: [llength $missing] nets without a whole global route (EST-0026)"
+    foreach name $missing {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        puts "Net $name not found in the database, so it is not held"
+      } else {
+        $net setDoNotTouch 1
+      }
+    }
+    if {$repair_setup} {
+      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$moves -verbose
+    }
+    if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose} message]} {
+      puts "Hold repair stopped in $pass pass: $message"
+    }
   } else {
     if {$repair_electrical} {
       # The scan enable is constant in either mode and the resizer skips constant nets, so it is freed here.
@@ -80,14 +107,6 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
       set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
     }
     if {$repair_setup} {
-      # ECO_SETUP_MOVES=sizing keeps the setup repair to cell size, threshold voltage and pin order, so that it
-      # makes no net and removes none.
-      set moves {}
-      if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) eq "sizing"} {
-        set moves {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
-      } elseif {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
-        error "ECO_SETUP_MOVES=$::env(ECO_SETUP_MOVES): only sizing is known"
-      }
       repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$moves -verbose
     }
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
