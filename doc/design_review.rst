@@ -7,10 +7,10 @@ again after its first revision, and once more after the first round of RTL,
 testbench, protocol models and flow had changed it. The core_clk plan was
 reviewed again on its own after its third revision (wire model, branches and
 latency split), from the requirements and the plan alone; the last twelve rows
-come from that review. Each row gives a case that
-failed on the plan as it then stood, its severity, the fix that the plan and
-the interface specification now carry, and the bench test or flow run that
-covers it. Bench tests are named by the testbench's ``test`` argument. Where
+of the table under Gate copies and scan clock balance come from that review.
+Each row gives a case that failed on the plan as it then stood, its severity,
+the fix that the plan and the interface specification now carry, and the
+bench test or flow run that covers it. Bench tests are named by the testbench's ``test`` argument. Where
 the fix is still being built in the RTL, or the row stays open until a flow
 run, the row says so.
 
@@ -68,9 +68,10 @@ run, the row says so.
        then a frame on every channel in the first can_clk cycle after), with
        an assertion that every core-side read pointer is 0 after a CAN reset
    * - Idle power misses 15% because the can_clk side runs ungated
-     - With every link quiet, the 8,704 FIFO storage flops still clock at
-       80 MHz, about 0.75 mW at TT. Full load is about 4 to 5 mW, so idle
-       comes to 20 to 30%.
+     - With every link quiet, the 8,704 FIFO storage flops of a depth of 16
+       still clock at 80 MHz, about 0.75 mW at TT (9,792 flops and about
+       0.84 mW at the built depth of 18). Full load was then estimated at 4
+       to 5 mW, so idle came to 20 to 30%.
      - High
      - One clock gate per FIFO entry, link registers gated on ``valid``, every
        core_clk flop behind a regional or local gate, and an idle budget of
@@ -120,8 +121,9 @@ run, the row says so.
        LVT). With a 130 ps branch the top flops reach 340 to 356 ps against
        350 ps.
      - Medium
-     - Trunk budget 225 ps with SLVT buffers, top branches at most 115 ps,
-       group gate and pin 30 ps, group tree 160 ps. The top registers facing a
+     - Trunk budget 225 ps with SLVT buffers in the plan of that review
+       (280 ps since the third plan), top branches at most 115 ps, group gate
+       and pin 30 ps, group tree 160 ps. The top registers facing a
        group sit on padded branches at 320 to 345 ps.
      - Clock tree run on the top floorplan (SS latency at the eight gate clock
        pins, the SRAM clock pins and the top flops) and flat timing for the
@@ -189,14 +191,16 @@ run, the row says so.
        trunk's taps. Every branch of top registers, gated or free-running,
        starts with pad buffers that bring it to a common target. The banks
        take their pair gate's output through one buffer, ahead of their
-       input registers. Still open: registers that placement puts far from
-       their gate reach 436 ps; moved into the gate's column they met the
-       limit, but the top then did not route.
+       input registers. Registers that placement puts far from their gate
+       reached 436 ps (runs/09) and now go behind copies of the gate. On the
+       final extraction of run 19 the top's registers lie at 316.4 to
+       403.8 ps at SS, still over 350 ps (runs/19).
      - Clock-tree run of the top (runs/09_top_layout.rst): latency at SS, TT
        and FF of the taps, the gates, the group pins, every SRAM clock pin
-       and the top registers, on the tree stage's wire estimate. Routed
-       figures and flat timing for the skew between top and group port
-       registers are still to be run.
+       and the top registers, on the tree stage's wire estimate. On the
+       routed top of run 19 the port registers lie 78.0 to 84.3 ps from the
+       group's at every corner (make top-clocks), and flat timing fails only
+       on setup at SS and shift-mode hold at FF (runs/19)
    * - A dedicated buffer's flag is sampled before the previous frame to it
        commits
      - Frame A for buffer 3 is accepted and its word 0 waits for a bank that
@@ -299,7 +303,11 @@ run, the row says so.
      - Low
      - 36 pins per link and 146 per group, with ``can_clk_p`` and
        ``can_rst_n_p``.
-     - The floorplan check in CI, which holds the placed top to its pin sides
+     - ``make top-targets`` (scripts/check_targets.tcl with
+       flow/targets/canrx.tcl) holds the placed top's ports to their sides.
+       It runs by hand only, since CI places only the group and runs
+       ``group-targets``, and ``make signoff`` does not call it. No run of it
+       on the top is recorded.
    * - A commit can be seen before word 0 is in the SRAM
      - The store commits two cycles after word 0 moves into the crossbar, but
        host reads of word 0's bank can keep the write queued longer. A host
@@ -329,9 +337,10 @@ Gate copies and scan clock balance
 ==================================
 
 Two changes to the clocking were reviewed against the requirements and the
-changed plan before the routed top was signed off: copies of the regional
-gates for the registers that placement puts far from their taps, and delay
-buffers at the scan inputs of the can and cfg muxes in shift mode.
+changed plan while the top's layout was being built (the top is not signed
+off): copies of the regional gates for the registers that placement puts far
+from their taps, and delay buffers at the scan inputs of the can and cfg muxes
+in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +365,12 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
    * - Copy figures missing
      - The plan gave no count of copies, no target and no latency for them.
      - Medium
-     - The plan gives the count, the registers behind copies, the target of
-       330 ps at SS and the branches' range on the tree estimate.
-     - Clock-tree stage of the top
+     - The plan gives the count of copies (27 in run 19) and the 340 ps
+       target at SS to which their registers are padded. The registers
+       behind copies were last counted on the placement of 8600338 (1,048 of
+       2,892 gated registers behind 23 copies, runs/11).
+     - Clock-tree stage of the top (runs/11); final report of run 19
+       (runs/19)
    * - The eight taps within 40 ps no longer bound every gate
      - A copy takes its clock from another trunk node through pads, and
        nothing bounded its arrival.
@@ -431,11 +443,12 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
        258 ps and a gate, a pad, a mid and a leaf. The split's budget row
        claimed 270 to 350 ps.
      - High
-     - The plan derives the floor (taps near 270 ps on routed wires, about
-       95 ps for a gate, one buffer and a leaf) and states the miss. This is
-       the third attempt at the limit, which stays in the pending list with
-       its best figure.
-     - Clock-tree stage trials (runs/16); clean build of 2a09a3b (runs/17)
+     - The plan derives the floor (taps near 260 ps on the routed wires of
+       run 19, about 100 ps for a gate, one buffer and a leaf) and states the
+       miss. This is the third attempt at the limit, which stays in the
+       pending list with its best figure.
+     - Clock-tree stage trials (runs/16); the top of run 19, whose flops reach
+       403.8 ps at SS (runs/19)
    * - Skew within the top over 80 ps
      - 382.0 - 280.9 = 101.1 ps at SS on the estimate, and the plan did not
        check it.
@@ -444,7 +457,8 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
        within 80 ps of the late ones, branches hang eight to a root buffer,
        and the split table has a skew row. The tree stage gave 99.9 ps at SS
        and 75.5 ps at FF on its estimate, so the limit is still missed at SS.
-     - Clock-tree stage trials (runs/16); top-clocks in runs/17
+     - Clock-tree stage trials (runs/16); top-clocks of run 19, 87.4 ps at SS,
+       77.8 ps at TT and 79.9 ps at FF, still open at SS (runs/19)
    * - A 25 ps window between the group's two scan clock pins
      - The balance by the sum of the SS and FF gaps leaves the can_clk pin up
        to 28 ps late at SS and 25 ps early at FF, and the group was hardened
@@ -458,7 +472,10 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
        between its two scan clocks (-17.8 ps at FF on the old group), so its
        own repair covers the window. Its first build stopped the ECO route on a
        pin without access, and the ECO route now moves such a cell aside in a
-       session of its own; the group then ended SIGNOFF PASS (runs/16).
+       session of its own; the group then ended SIGNOFF PASS (runs/16). On the
+       final layout of run 19 the two pins lie further apart than the window,
+       and flat shift-mode hold inside the groups fails by 14.2 ps at FF, so
+       the row is open (runs/19).
      - Group sign-off in runs/16; flat timing in shift mode of the top of
        run 19 on the group of 53e41b3: -14.2 ps at FF inside the groups, from
        -61.4 ps in runs/14, still open (runs/19)
@@ -469,14 +486,15 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - Medium
      - The plan no longer counts on the lead alone: the hold repair at FF
        covers the fakeram inputs where the lead falls short.
-     - Hold at FF in the clean build (runs/17)
+     - Hold at FF of run 19, which passes in both modes (+3.4 ps in shift
+       mode at sign-off, runs/19)
    * - Top port registers over 100 ps from the group's
      - Registers on free branches padded to 330 ps face the group's port
        registers at 424 to 439 ps, 94 to 109 ps apart.
      - Medium
      - The pad target is 340 ps, and the project's clock check measures every
        top and group port register pair.
-     - top-clocks in runs/17
+     - top-clocks of run 19: 78.0 to 84.3 ps apart (runs/19)
    * - Gate copies read as taps
      - A copy hung on the trunk and padded like a branch would arrive up to
        78 ps after the taps, outside their 40 ps window, and its registers
@@ -485,7 +503,8 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - The plan says that a copy is not a tap: its registers are top
        registers, padded to the common target. Its enable meets setup at its
        own arrival, and the final report lists every copy's enable slack.
-     - Final report of the clean build (runs/17)
+     - Final report of run 19: every gate and each of the 27 copies meets
+       setup, by 29.4 ps at least at SS (runs/19)
    * - ICG setup taken at FF
      - The enable budget used 30 ps of ICG setup, where the ICGx1 and ICGx5
        need 55 to 72 ps at SS.
@@ -501,14 +520,17 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - None
    * - The center-to-half step breaks the segment limit
      - The center node drives 116 um to each half node without a repeater,
-       with about 80 ps of slew at its far end, and the plan gave no clock
-       slew limit.
+       with about 80 ps of slew at its far end on the estimate, and the plan
+       gave no clock slew limit.
      - Low
-     - The plan states the step and why it has no repeater (one more stage
-       on each leg would invert the taps). The limit is the constraints' max
-       transition at SS and sign-off's 60 ps at TT, and the clock checks
-       measure both.
-     - top-clocks in runs/17
+     - The plan states the step and why it has no single repeater (one more
+       stage on each leg would invert the taps). The limit is the
+       constraints' max transition at SS and sign-off's 60 ps at TT, and the
+       clock checks measure both. Open: the half node's input sees 109.1 ps
+       at TT in run 19 (runs/19), under the top-clocks row of
+       signoff/pending. The fix is not built yet: a pair of stages on each
+       leg, or a driver for each leg at the center.
+     - top-clocks of run 19: 109.1 ps at TT against 60 ps, FAIL (runs/19)
    * - Slot nodes on SRAMs
      - On the band line the slot nodes and several trunk inverters fell
        inside banks and filter RAMs, so legalization moved them about 7 um.
@@ -519,7 +541,9 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - The trunk measurements still described the old wire estimate as the
        extracted figure and the 225 ps budget.
      - Low
-     - The section now gives the fitted model and the clean build's figures.
+     - The section now gives the fitted model and the clean build's figures,
+       and names 225 ps as the earlier plan's budget, since replaced by
+       280 ps.
      - None
    * - Enable hold at a copy
      - A copy later than its gate loses hold margin on the enable: about
@@ -527,4 +551,5 @@ buffers at the scan inputs of the can and cfg muxes in shift mode.
      - Low
      - The enable's hold is repaired like any other path, and the final report
        lists it for every gate and copy.
-     - Final report of the clean build (runs/17)
+     - Final report of run 19: least enable hold margins 199.7 ps at SS and
+       82.6 ps at FF (runs/19)

@@ -206,9 +206,9 @@ clocks with ``scan_mode`` = 0 and ``scan_en`` = 0.
 
 The 20 chains hold 30,691 flops, and each shifted through in as many cycles as
 it has flops (final database of 620e87f, runs/13); a group's four chains hold
-6,470 of them (runs/08). The length of each chain is set at scan insertion and
-can be read from the netlist. The state of the block after shift mode is
-undefined until a core reset.
+6,470 of them (signed-off group of 53e41b3, runs/18). The length of each chain
+is set at scan insertion and can be read from the netlist. The state of the
+block after shift mode is undefined until a core reset.
 
 Power
 =====
@@ -238,6 +238,11 @@ Standard cells, full load                     4 to 5 mW
 Standard cells, idle                          0.51 mW budget, plus the
                                               clock gates' internal power
 ============================================  ============================
+
+The table gives the plan's estimates from before layout, and the idle budget
+was derived from its 4 to 5 mW of full load. The standard cells measured in
+run 19 (below) take about six times that at full load, so the idle limit is
+judged against the measured figure.
 
 Sign-off's power of the whole block in the bench workload at TT is 77.4 mW
 (runs/19), an estimate since it rests on the SRAM models. The standard cells

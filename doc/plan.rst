@@ -239,9 +239,10 @@ layout of the clean build of 9ca7087 (runs/16), where extraction gives the
 trunk nets 14 to 24 ohm per um with their vias and 0.10 to 0.16 fF per um. On
 that layout the estimate puts the taps at 278.0 to 291.6 ps at SS against
 274.5 to 295.7 ps extracted, the group pins at 301.8 to 318.5 ps against 298.7
-to 320.1 ps, and the mean top register at 404.0 ps against 408.6 ps. The old
-estimate (12 ohm and 0.11 fF per um) put the same taps at 220 to 231 ps, which
-is why every pad built on it landed 55 to 80 ps late. The shift-mode stage
+to 320.1 ps, and the mean top register at 404.0 ps against 408.6 ps (top
+figures on the abstract SRAM models, so estimates). The old estimate (12 ohm
+and 0.11 fF per um) put the same taps at 220 to 231 ps, which is why every pad
+built on it landed 55 to 80 ps late. The shift-mode stage
 uses the same estimate for the scan clock.
 
 **Stage spacing.** An INVx13 at SS has an input capacitance of 7.45 fF and
@@ -250,11 +251,12 @@ slews. For a stage of length L um on these wires the delay is about
 8 + 0.354 (0.16 L + 7.45) + 0.38 x 2.56e-3 L^2 + 0.69 x 16e-3 L x 7.45 ps. The
 delay per um is least near L = 105 um (0.342 ps per um), stays within 3% of
 that from 76 to 126 um, and rises to 0.39 ps per um at 54 um. The trunk keeps
-one inverter every 100 um or less (``TRUNK_SEGMENT``), which gives five steps
-of 76 um on the run to the center. The center-to-half step is 116 um without
-a repeater, since one more stage on each leg would invert the taps. On the
-final extraction of run 19 the half node's input sees 109.1 ps of slew at TT
-there, against the 60 ps limit, and it is the top's one clock slew miss
+one inverter every 100 um or less (``TRUNK_SEGMENT``) everywhere but the
+center-to-half legs, which gives five steps of 76 um on the run to the
+center. The center-to-half step is 116 um without a repeater, since one more
+stage on each leg would invert the taps. On the final extraction of run 19
+the half node's input sees 109.1 ps of slew at TT there, against the 60 ps
+limit, and it is the top's one clock slew miss
 (runs/19). Two fixes are left to try: a pair of stages on each leg, or one
 center inverter for each leg. The taps
 therefore cannot see the clock much before 580 x 0.34 + 45 ps (root mux) =
@@ -291,7 +293,9 @@ are top registers, padded to the same target as the rest. Placement puts the
 crossbar's input buffers and the pair read registers up to 250 um from their
 gates, towards the read merge at the center. Moving them into their gates'
 columns met the latency limit but overflowed global routing (runs/13), so the
-registers stay where placement puts them and the copies reach them.
+registers stay where placement puts them and the copies reach them. On the
+placement of 8600338 the tree stage put 23 copies over 1,048 of the 2,892
+gated registers (runs/11), and the top of run 19 has 27 copies (runs/19).
 
 **A trunk through the SRAM band.** A line through the middle of the band (y =
 54.96 um) would shorten every tap's trunk by 47 um, and on the estimate it put
@@ -303,7 +307,8 @@ channel, whose M6 the groups' abstracts leave free.
 
 Latency split from the core_clk pin, with the clock-tree stage's figures on
 the new wire model for the placement of 9ca7087 (runs/16). Global-route and
-extracted figures are in the trunk measurements below.
+extracted figures are in the trunk measurements below. The built figures here
+and in the next paragraph rest on the abstract SRAM models and are estimates.
 
 =======================================  ===========  ===========  ===========  ===========
 Segment                                  Budget, SS   Built, SS    Budget, FF   Built, FF
@@ -328,9 +333,10 @@ The top's registers miss the 350 ps limit by about 50 ps at SS on the
 estimate and about 90 ps on global routing. A register behind a regional gate
 is clocked through a tap, the gate, a pad, a mid and a leaf, and one behind a
 local gate through a trunk node, a root buffer, pads, a branch buffer, the
-gate, its buffer and a leaf. With the taps at about 300 ps on routed wires and
-at least a gate, one buffer and a leaf behind them, a gated register lands
-near 390 ps, so the limit lies below the floor of this trunk and floorplan.
+gate, its buffer and a leaf. On the routed wires of run 19 the taps lie at
+about 260 ps, and a gate, one buffer and a leaf behind them add about 100 ps,
+so a gated register lands near 360 ps (runs/19, estimate) and the limit lies
+below the floor of this trunk and floorplan.
 This is the third attempt at it, after the plan's first split (runs/14) and
 the trials of runs/15, and the miss stays in signoff/pending with its best
 figure.
@@ -470,9 +476,14 @@ late at SS and a little early at FF. On the placement estimate of the build
 of commit 8600338 they took 37 buffers at the can muxes and 23 at the cfg mux, and
 left the can_clk pins 17 to 28 ps
 late at SS and 7 to 25 ps early at FF, and the cfg_clk registers' mean 31 ps
-late at SS and 28 ps early at FF. scan_clk is held low in functional mode, so
-the buffers do not switch there. The insertion and skew limits apply in
-functional mode, from each clock's own pin.
+late at SS and 28 ps early at FF. That estimate is not borne out on the
+routed top. On the final layout of run 19 the scan clock reaches each group's
+two clock pins further apart than the group's 30 ps window, and flat
+shift-mode hold inside the groups fails by 14.2 ps at FF at 877 endpoints
+(runs/19). The miss is open, under the flat-timing row of signoff/pending.
+scan_clk is held low in functional mode, so the buffers do not switch there.
+The insertion and skew limits apply in functional mode, from each clock's own
+pin.
 
 Floorplan
 =========
@@ -495,12 +506,13 @@ utilization and about 1.5:1 for the core, on rows of 0.27 um and sites of
 0.054 um. The top's floorplan is derived from this outline, and the figures of
 both trials are given under Trial synthesis.
 
-The group as signed off (runs/08) was synthesized with its assertions removed
-ahead of optimization, which gives 24,031 cells, and its outline at the same
-58% is 105.678 x 71.55 um (1.48:1). The top's floorplan script places the
-groups from the abstract's own size, so the 115.776 um step between groups
-stays and leaves 10.10 um between them. The top's die stays 546.75 x
-182.25 um.
+The group as signed off was synthesized with its assertions removed ahead of
+optimization, which gives 24,031 cells, and its outline at the same 58% is
+105.678 x 71.55 um (1.48:1). Both hold for its first signed-off layout
+(runs/08) and for the layout of 53e41b3 that is signed off now (runs/18). The
+top's floorplan script places the groups from the abstract's own size, so the
+115.776 um step between groups stays and leaves 10.10 um between them. The
+top's die stays 546.75 x 182.25 um.
 
 Top outline
 -----------
@@ -531,14 +543,15 @@ Die                182.25       667 rows of core
 The groups stand on a 0.432 um grid, which is both a multiple of the sites
 and of the 0.048 um M5 tracks, so that their pins land on the top's tracks.
 They step by the first multiple of the grid that leaves at least 10 um
-between them, 268 x 0.432 = 115.776 um, so the groups stand 10.26 um apart,
-inside the 12 um limit. The row of groups spans 3 x 115.776 + 105.516 =
-452.84 um. At 3:1 the height of 182.25 um gives a width of 546.75 um
+between them, 268 x 0.432 = 115.776 um, so the groups of 105.678 um stand
+10.10 um apart, inside the 12 um limit. The row of groups spans 3 x 115.776 +
+105.678 = 453.01 um. At 3:1 the height of 182.25 um gives a width of 546.75 um
 (10,125 sites), so the die is 546.75 x 182.25 um (3.0:1, 99,645 um2), up from
 the first plan of 510 x 170 um because the group came out larger. Group p has
 its west edge at 47.09 + 115.776 p um, which leaves 47.09 um at the west end
-for the register port bridge, the clock root and the test muxes, and 46.82 um
-at the east end for the east part of the south strip's logic.
+for the register port bridge, the clock root and the test muxes, and 46.66 um
+at the east end for the east part of the south strip's logic. These are the
+places in the final DEF of run 19.
 
 Slot p lies under group p. From west to east, with offsets from the group's
 west edge:
@@ -554,14 +567,14 @@ Filter port column     33.25 to 48.38                 Filter RAM port mux,
                                                       crossbar's input buffer of
                                                       group p
 Bank 2p                48.38 to 65.10   MY            Pins face east
-Pair logic column      65.10 to 88.78                 Both banks' input and read
+Pair logic column      65.10 to 88.94                 Both banks' input and read
                                                       registers, pair gate
-Bank 2p+1              88.78 to 105.50  R0            Pins face west
+Bank 2p+1              88.94 to 105.66  R0            Pins face west
 =====================  ===============  ============  ===========================
 
 The SRAMs keep R0 or MY, because their pins are on M4 along one edge. Cells
-stay 2 um clear of every macro. The gaps of 10.26 um between groups and
-10.28 um between slots are routing channels for the crossbar and the trunk,
+stay 2 um clear of every macro. The gaps of 10.10 um between groups and
+10.12 um between slots are routing channels for the crossbar and the trunk,
 where soft blockages keep logic out and let buffers in. The crossbar carries about 700
 signals across the die's center line (the groups' 140-bit write buses and the
 host's 128-bit read return). It runs on M6 over the SRAM band, where the SRAMs
@@ -595,7 +608,7 @@ on the south edge, with ``flt_*`` over its filter RAM and filter port column,
 group gate at the center, the bank bus over the pair logic column and the CSR
 bus at the east end, towards the register block. ``core_clk`` enters at the
 south center and ``can_clk`` at the north center. The south edge carries about
-500 pins on vertical M5 tracks of 0.048 um pitch, 2,198 tracks in 105.516 um.
+500 pins on vertical M5 tracks of 0.048 um pitch, 2,201 tracks in 105.678 um.
 
 The top's south pins are placed by script, not by the pin placer. Left to the
 placer anywhere within 30 to 70 % of the edge, 156 of the 378 gathered within
@@ -606,8 +619,8 @@ Layers and power
 ----------------
 
 Signals use M2 to M6 in the group and M2 to M7 in the top, and clocks M4 to M6
-and M4 to M7. The group's grid ends in M6 straps, which are its supply pins.
-The top crosses them with M7 straps under an M8 and M9 mesh, and the chip feeds
+in the group and M6 to M7 in the top. The group's grid ends in M6 straps,
+which are its supply pins. The top crosses them with M7 straps under an M8 and M9 mesh, and the chip feeds
 the block through the M9 straps. Static IR drop is shared out as 1.0% to the
 group and 2.0% to the top, since the drops of the two levels add up to the 3%
 limit. The analysis assumes 4 mW for each message bank and 3 mW for each filter
@@ -699,7 +712,11 @@ phase and the host reading one beat every cycle. A group then receives one word
 every 900 core cycles, so its gate is open about 1% of the time, and the full
 load is mostly the host read path (bank-pair pipelines, read merge, R
 channel), estimated at 4 to 5 mW at TT. The idle limit of 15% leaves 0.6 to
-0.75 mW for everything that runs with every gate closed.
+0.75 mW for everything that runs with every gate closed. That estimate and the
+budget below were made before layout. The top's standard cells measure
+29.72 mW at full load in run 19 (runs/19, estimate), so the 15% is judged
+against that figure, and the measured split at the end of this section
+replaces the budget.
 
 ==========================================================  ===============
 Idle load by clock domain, TT estimate                      Budget
@@ -802,8 +819,11 @@ Top die                                510 x      540.0 x 180.09 um      546.75 
 In the first trial the top's own cells exceed the estimate mainly through the
 crossbar's register enables, about 2,900 cells of muxes, which go once those
 enables map to clock gates. At the top's first synthesis around the depth-18
-group they are still 21,544 against the planned 17,000, and the crossbar's
-2,816 flops and the AXI slave's read buffer account for most of the excess.
+group they are still 21,544 against the planned 17,000 (runs/02), and the
+crossbar's 2,816 flops and the AXI slave's read buffer account for most of the
+excess. Sign-off counts the synthesized top of the frozen RTL, by its own
+measure, at 24,034 cells, the figure recorded in runs/signoff.csv since
+runs/13 and measured again in run 19.
 
 The bench run of the first trial's RTL gave ``host_beat_gaps`` of 0 over 35,868
 beats of the workload and ``host_first_beat_cycles`` of 6. Its latency run gave
@@ -815,8 +835,9 @@ Trunk measurements
 
 The tables below record the trunk as it was built at each stage of the plan, the older ones on the tree
 stage's first wire estimate (12 ohm and 0.11 fF per um), which the later extractions showed to be 55 to 80 ps
-early. The first table is from that estimate, on the run recorded in runs/09_top_layout.rst; the rest are
-extracted.
+early. The first table is from that estimate, on the run recorded in runs/09_top_layout.rst. The tables of
+runs/12, runs/13, runs/14 and run 19 are extracted, and the table of run 17 holds the tree stage's estimate
+and global routing.
 
 =========================  ==============  ==============  ==============
 Figure                     SS              TT              FF
@@ -863,7 +884,7 @@ violation, the taps lie at 274.5 to 295.7 ps at SS against 223.1 to 233.6 ps on 
 that build. Global routing of a trial tree put its taps at 283 to 292 ps where the same estimate had 213 ps:
 the estimate's clock wire capacitance, 0.11 fF per um, is 0.62 and 0.75 of the layers' own figures for M6 and
 M7 (0.176 and 0.147 fF per um), and with those figures the estimate puts the taps near 250 ps, past the 225 ps
-budget (runs/15). Estimates, in ps:
+budget of the plan at that time, now 280 ps (runs/15). Estimates, in ps:
 
 =========================  ==============  ==============  ==============
 Figure                     SS              TT              FF
@@ -876,9 +897,9 @@ Group core_clk pins        298.7 to 320.1  252.2 to 270.9  231.3 to 248.7
 =========================  ==============  ==============  ==============
 
 The third plan's trunk (section Core clock trunk), built in the clone of e182e55 (runs/17), on its tree
-stage's estimate and on global routing after the route stage's repair. Its final extraction was not yet
-recorded. Without the group pins, the top's own registers lay at 337.6 to 438.7 ps at SS on global
-routing. Estimates, in ps:
+stage's estimate and on global routing after the route stage's repair. Run 17 gave no routed top, since its
+first ECO pass stopped; the final extraction of the same trunk is run 19's, below. Without the group pins,
+the top's own registers lay at 337.6 to 438.7 ps at SS on global routing. Estimates, in ps:
 
 =========================  ==============  ==============  ==============  ==============
 Figure                     Tree, SS        Tree, FF        Route, SS       Route, FF
@@ -895,10 +916,10 @@ The trunk as built, on the final extraction of the top of run 19 (route stage
 of f359d73 on the placement and tree of the clean build of 53e41b3, runs/19).
 The trunk is the third plan's: a root mux (AO22x2) at the southwest pin,
 INVx13 SLVT stages on M6 and M7 at most 100 um apart along the west end and
-the channel under the groups, the center node, two half nodes and four slot
-nodes, and an ICGx5 regional gate at each of the eight taps. Every figure
-rests on the abstract SRAM models and is an estimate. Arrivals at the clock
-pins, in ps:
+the channel under the groups, the center node, two half nodes 116 um from it
+with no repeater between, and four slot nodes, and an ICGx5 regional gate at
+each of the eight taps. Every figure rests on the abstract SRAM models and is
+an estimate. Arrivals at the clock pins, in ps:
 
 ================================  ==========  ==========  ==========
 Pin                               SS          TT          FF
@@ -922,10 +943,10 @@ Group can_clk pins 0 to 3         27.8 to     20.7 to     16.9
                                   28.0        20.9
 ================================  ==========  ==========  ==========
 
-Insertion and skew by kind of sink, in ps. The group flops add the group's own
-tree (runs/18) to its pin's arrival, and the port registers are the top's
-registers that face a group (finish stage) against the group's port
-registers:
+Insertion and skew by kind of sink, in ps, from the finish stage. The group
+flops row is the full range of the groups' flops, each group pin's arrival
+plus the group's own tree (runs/18), and the port registers are the top's
+registers that face a group against the group's port registers:
 
 =====================================  ===================  ===================  ===================  ========
 Sinks                                  SS                   TT                   FF                   Limit
@@ -938,6 +959,13 @@ Group can_clk flops, insertion         140.1 to 173.1       106.9 to 136.4      
 Top registers facing a group           326.1 to 392.2       258.3 to 324.4       221.9 to 292.6
 =====================================  ===================  ===================  ===================  ========
 
+The project's clock check (``make top-clocks``) reads the flat netlist and
+takes the latest sink of each kind. It puts the SRAM clock pins at up to
+392.9 ps at SS, against the finish stage's 393.7 ps, and the latest flop of
+each group at 416.6 to 419.3 ps at SS over the four groups (runs/19). The
+latter lies up to 23 ps under the late end of the sum above, and the
+difference was not traced.
+
 The taps meet their 40 ps at every corner with room to spare, and the top's
 skew meets 80 ps at TT and FF but not at SS. The top's flops miss 350 ps by
 54 ps at SS. This is the best of the three attempts (489.3 ps in runs/14,
@@ -949,20 +977,24 @@ RTL freeze
 ==========
 
 The RTL is frozen. Its last change is commit 274a552, and rtl/ is the same in
-every build of runs/12 and runs/13. The sign-off run of the top's layout of
-620e87f (runs/13) left open only misses of the layout, its clock trees and one
-tool item: router violations and the shorts and rule breaks at them, setup at
-SS, slew on data nets, the port registers' clock spread and the tool row of
-the gate-level run of the synthesized top, whose final netlist passes every
-test. None of them calls for a change of the RTL. Coverage stands at 99.8% of
-lines and 99.7% of branches in the top's bench and 100% of both in the group's
-(bar 90%), and CI checks it on every commit.
+every build of runs/12 and runs/13. At the freeze, the sign-off run of the
+top's layout of 620e87f (runs/13) left open only misses of the layout, its
+clock trees and one tool item: router violations and the shorts and rule
+breaks at them, setup at SS, slew on data nets, the port registers' clock
+spread and the tool row of the gate-level run of the synthesized top, whose
+final netlist passes every test. None of them calls for a change of the RTL.
+The tool row has since been removed (runs/18), and the current open list is in
+the README, section Status. Coverage stands at 99.8% of lines and 99.7% of
+branches in the top's bench and 100% of both in the group's (bar 90%), and CI
+checks it on every commit.
 
 ==============  ======================  ==================================
 Level           Die outline             Measured on
 ==============  ======================  ==================================
-canrx_group     105.678 x 71.550 um     final DEF of the signed-off group
-                                        (runs/08)
+canrx_group     105.678 x 71.550 um     final DEF of the first signed-off
+                                        group (runs/08), unchanged in the
+                                        signed-off layout of 53e41b3
+                                        (runs/18)
 canrx           546.750 x 182.250 um    final DEF of 620e87f (runs/13)
 ==============  ======================  ==================================
 

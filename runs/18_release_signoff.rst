@@ -1,12 +1,13 @@
-Both levels: make signoff of 53e41b3, and the release runs
-==========================================================
+Both levels: make signoff of 53e41b3, and the group's recorded sign-off
+=======================================================================
 
 This record covers two clean ``make signoff`` runs started side by side from empty build folders: one of
 4c8256f, the flow of runs/17 with the ECO fix, and one of 53e41b3, which adds the group's new core_clk tree
 (the trial of runs/16). The run of 4c8256f was stopped after its group had signed off, once the group of
 53e41b3 was seen to be better, so that the top of 53e41b3 had the machine to itself. It also covers the bench
-race that stopped the gate-level simulation of the synthesized top, and the sign-off runs with ``--record`` and
-``--release``. Every top figure rests on the abstract SRAM models and is an estimate. Figures are at SS unless
+race that stopped the gate-level simulation of the synthesized top, and the group's sign-off runs with and
+after ``--record``. No run with ``--release`` was made here; the release runs will have a record of their
+own. Every top figure rests on the abstract SRAM models and is an estimate. Figures are at SS unless
 a corner is named.
 
 Gate-level simulation of the synthesized top
@@ -80,9 +81,13 @@ but one::
 
 The record check compares a run's main figures with runs/signoff.csv, and the new tree moved them: setup
 gained 26 ps, and power rose by 0.20 mW (8 %), most of it the internal power of the SLVT clock cells. The
-group's figures were then recorded from this layout at 3214fd7 (below).
+group's figures were then recorded from this layout by ``signoff run --record`` at 3214fd7, with that
+commit's bench, and committed as 8487986. In a run with ``--record`` the record check is not applicable, as
+run 19's output shows, so that run ended SIGNOFF PASS with 27 passed, the count in 8487986's message. Its own
+output was not kept.
 
-With the figures recorded (8487986), ``signoff run signoff/canrx_group.toml`` on the same layout ended::
+With the figures recorded, ``signoff run signoff/canrx_group.toml`` without ``--record`` on the same layout at
+8487986 ended, with the record check passed::
 
     SIGNOFF PASS canrx_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
@@ -90,7 +95,17 @@ and the project's own checks of the group passed on it: ``make group-clocks`` (c
 160 at SS, worst clock pin slew 51.5 ps at TT against 60), ``make group-slvt`` (5.07 %), ``make
 group-scan-shift`` (four chains, 6,470 flops) and ``make group-idle-power`` (0.127 of 4.567 mW, 2.77 % of full
 load, at TT). The group's core_clk tree now meets its 160 ps share, so the own row group-clocks is removed
-from signoff/pending.
+from signoff/pending. Sign-off's report of this run gives a static IR drop of 0.15 % of the supply on VSS and
+0.13 % on VDD, against the group's 1.0 % share.
+
+After f359d73 was committed, ``make group-handoff`` was run on this layout in the same build folder. Each
+mode's constraints, resolved and read again with the sign-off installation hidden, timed the 645 ports as the
+originals did at SS and FF::
+
+    handoff_sdc canrx_group canrx_group_func.sdc.new SS: 1096 max figures of 645 ports, 0 differ, largest difference 0.004 ps: PASS
+    handoff_sdc canrx_group canrx_group_shift.sdc.new FF: 1096 min figures of 645 ports, 0 differ, largest difference 0.004 ps: PASS
+
+and so did the other two runs (func at FF, shift at SS).
 
 Top
 ---

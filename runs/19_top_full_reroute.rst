@@ -144,7 +144,9 @@ Sign-off and the own checks
 Sign-off's clock items all pass, the port registers' spread among them, so the row canrx:clocks is removed.
 Hold passes at every corner in both modes. The routing, drc and lvs failures are the 15 router violations
 at one spot of the channel, about 2 um across, which now have pending rows of their own. The 20 recorded
-figures are in runs/signoff.csv.
+figures are in runs/signoff.csv. Sign-off's report gives a static IR drop of 1.00 % of the supply on VDD
+(7.03 mV, at clock_pad_free_9_1) and 0.69 % on VSS, against the top's 2.0 % share, an estimate since the
+SRAMs' power rests on the abstract models.
 
 The project's own checks:
 

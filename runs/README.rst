@@ -48,10 +48,11 @@ Run   Tree                          Level                  Stage         WNS (ps
 19    f359d73, f466f37              canrx                  sign-off      -27.6      -388.3    +3.4 (FF)  0         15     n/a          19
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
-The top's area counts its macros and the four groups; its standard cells take 4,194 um2 (run 06).
-Run 08 is the group's signed-off layout (SIGNOFF PASS); run 10 is the top's first full sign-off run,
-made before the top was routed. Run 11's detailed route was stopped after 12 passes, with the router's
-violation count at that point. Run 12's first row is the route of e15fbd7, stopped in its fourteenth pass; its
+The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
+5,449.52 um2 in run 19 (sign-off's cell_area_um2, runs/signoff.csv).
+Run 08 was the group's first signed-off layout; the layout of 53e41b3 in run 18 is the one signed off now
+(SIGNOFF PASS at 8487986). Run 10 is the top's first full sign-off run, made before the top was routed.
+Run 11's detailed route was stopped after 12 passes, with the router's violation count at that point. Run 12's first row is the route of e15fbd7, stopped in its fourteenth pass; its
 routed row is the extracted route of e26341d before the ECO passes, with the router's 8 violations left in it,
 and its final row the finish stage's figures after the ECO passes, with 327. Run 13's rows are the build with the clock
 nets above the leaves on M6 and M7: its route stage (the routed row is the extraction before the ECO passes)

@@ -32,10 +32,10 @@ abstract SRAM models and is an estimate.
 | Sustained host read, cycles without a beat | 0 | 0 | bench test=workload, 3214fd7 |
 | First read beat after AR, uncontended | 6 cycles | 6 | bench test=latency, 3214fd7 |
 | Header decision, uncontended, from the word-0 handshake | 24 cycles | 23 (22 before the bench's register master moved off the clock edge) | bench test=latency, 3214fd7 |
-| Line / branch coverage (top bench, both levels) | 90 % | 99.8 % / 99.7 % (group alone 100 / 100 %) | CI of 3214fd7, runs/18 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 / 19 of 20 group | CI of 3214fd7, runs/18 |
+| Line / branch coverage (top bench, both levels) | 90 % | 99.8 % / 99.7 % (group alone 100 / 100 %) | sign-off's coverage check on 7d24141, runs/13 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 / 19 of 20 group | CI of 584eeb7, runs/07 |
 | Group cells at synthesis (planned 24,000) | 48,000 | 24,031 | runs/08, runs/18 |
-| Top's own cells at synthesis (planned 17,000) | 34,000 | 21,474 logic cells | runs/10 |
+| Top's own cells at synthesis (planned 17,000) | 34,000 | 24,034 (sign-off's count, runs/signoff.csv); 21,544 without buffers and tie cells at the first synthesis (runs/02) | runs/13, runs/19 |
 | Group setup at SS / hold at FF, routed, both modes | 0 ps | +35.2 / +11.4 ps (sign-off) | runs/18 |
 | Group core_clk insertion from its pin (plan's share) / can_clk insertion, SS | 160 / 350 ps | 151.6 / 145.1 ps | runs/18 |
 | Group core_clk skew / can_clk skew at SS, routed | 80 ps | 33.7 / 32.8 ps | runs/18 |
@@ -44,12 +44,12 @@ abstract SRAM models and is an estimate.
 | Group idle power against full load | 15 % | 2.77 % (0.127 of 4.567 mW at TT) | runs/18 |
 | SLVT share of cells | 25 % | 5.07 % group, 3.79 % top (`make group-slvt`, `make top-slvt`) | runs/18, runs/19 |
 | core_clk trunk taps matched, SS / TT / FF | 40 ps | 2.4 / 2.3 / 2.4 ps (taps at 259.0 to 261.4 ps at SS) | runs/19 |
-| core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 403.8 / 392.9 ps (329.2 / 324.6 ps at TT) | runs/19 |
+| core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 403.8 / 392.9 ps (329.2 / 324.6 ps at TT), `make top-clocks`; the finish stage reads the SRAM pins at up to 393.7 ps | runs/19 |
 | core_clk skew within the top, SS / TT / FF | 80 ps | 87.4 / 77.8 / 79.9 ps | runs/19 |
-| core_clk insertion at group flops, SS | 600 ps | 416.6 to 419.3 ps | runs/19 |
-| core_clk skew within each group, SS | 80 ps | 33.7 ps | runs/19 |
+| core_clk insertion at group flops, SS | 600 ps | 416.6 to 419.3 ps (latest flop of each group, `make top-clocks`) | runs/19 |
+| core_clk skew within each group, SS | 80 ps | 33.7 ps (the group alone) | runs/18 |
 | Top and group port registers, SS / TT / FF | 100 ps | 78.0 to 83.0 / 77.4 to 79.8 / 81.9 to 84.3 ps | runs/19 |
-| can_clk insertion / skew per group, SS | 350 / 80 ps | 162.9 to 163.4 / 32.8 ps | runs/19 |
+| can_clk insertion / skew per group, SS | 350 / 80 ps | 162.9 to 163.4 ps (runs/19) / 32.8 ps (the group alone, runs/18) | runs/19, runs/18 |
 | Clock slew at every clock tree pin, TT | 60 ps | 109.1 ps at the trunk's half node (44.3 ps at the worst register) | runs/19 |
 | Regional gate enables and their copies, setup at their own gate's clock | 0 ps | +29.4 ps at SS, +477.5 ps at FF (35 gates and copies) | runs/19 |
 | Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | -27.6 ps (26 endpoints, -388.3 ps in all) / +3.4 ps (shift mode, FF) | runs/19 |
@@ -65,8 +65,8 @@ the Murphi models of the FIFO index protocol (`make model`), the RTL of both lev
 and the self-checking testbench, constraints for the func and shift modes of both levels, and the whole
 group: scan, clock trees, routing, hold and setup repair on the routed database, GDS, views for the top
 (LEF, and Liberty at SS, TT and FF, each corner in a session of its own), its hand-off folder (`make
-group-handoff` of the layout of 53e41b3 at f359d73, with both modes' constraints resolved and checked with
-the sign-off installation hidden), and its sign-off (SIGNOFF PASS, recorded in runs/signoff.csv). The
+group-handoff` of the layout of 53e41b3 after f359d73, with both modes' constraints resolved and checked with
+the sign-off installation hidden, runs/18), and its sign-off (SIGNOFF PASS, recorded in runs/signoff.csv). The
 project's own checks exist at both levels, each with a self-test that fails on a bad input: scan flush of
 every chain, four-state simulation, SLVT share, clock insertion, skew, tap matching and slew at every corner,
 flat timing across the hierarchy, and idle power by clock domain. The top's sign-off passes lock, size,
@@ -95,13 +95,17 @@ Open, each with its row in signoff/pending (figures of run 19):
 - 4 pins over the slew limit at SS (worst 0.387 ns against 0.32), from 232 in runs/14.
 - Flat shift-mode hold inside the groups, -14.2 ps at FF (from -61.4 ps in runs/14), where the scan clock
   reaches the group's two clock pins further apart than the group's 30 ps window.
-- The group's gate stays open through whole frames, 84 % of the full-load window (runs/10).
+
+Noted, with no check or limit on it: in the idle trial of runs/10, on placement-estimated wires, the group's
+gate stayed open for 84 % of the full-load window, since the store's `busy` spans each frame.
 
 ## Use
 
 Tools: the installed `signoff` command (the project's sign-off; nothing here replaces it), Yosys with
-read_slang, OpenROAD, Verilator, KLayout, ImageMagick for the small pictures, GNU make, and the ASAP7
-platform at `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder.
+read_slang, OpenROAD, OpenSTA (`sta`, for the hand-off constraints, flow/handoff.mk), Verilator, Icarus
+Verilog (`iverilog` and `vvp`, for `make xcheck` in `make ci`, scripts/xcheck/xcheck.sh), Python 3, KLayout
+with its Python module (`klayout -zz -r flow/stream.py` streams the GDS), ImageMagick for the small pictures,
+GNU make, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
