@@ -102,16 +102,19 @@ canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=shift $(canrx.e
 canrx.eco_func.sources = flow/eco_route.tcl flow/eco_write.tcl
 canrx.eco_shift.sources = flow/eco_route.tcl flow/eco_write.tcl
 canrx.eco_shift.products = shift.odb shift.spef
-# A last functional pass, on the extraction of the shift pass's route. In run 19 the functional pass's repair
-# reached +10.1 ps of setup on its own estimate, but the buffer that its electrical repair had put on a net of 87
-# loads came out 26 ps slower once routed, and sign-off read -27.6 ps on that path. This pass repairs what is left
-# of slew and capacitance, then setup against a 20 ps margin by cell size, threshold voltage and pin order only
-# (ECO_SETUP_MOVES=sizing), so that the setup repair makes no new net whose wire it would have to estimate, and
-# then hold in functional mode. Where the session's global route misses pins of some nets (EST-0026), as after the
-# shift pass of run 19, the electrical repair is left out, since it stops on such nets, and those nets are held.
+# A last functional pass, on the extraction of the shift pass's route. It sizes for setup against a 30 ps margin
+# by cell size, threshold voltage and pin order only (ECO_SETUP_MOVES=sizing), so that it makes no net whose
+# wire it would have to estimate. The global route prices each resized cell's nets in place of their
+# extraction, which put a sizing round's gain at about three times its real size on run 19's layout, so the
+# pass sizes in up to ECO_SIZING_ROUNDS rounds and reads the extraction again after each (runs/20, trial B).
+# Where the session's global route misses pins (EST-0026), repair_design would stop on those nets, so they are
+# held, and each net still over the slew limit gets a repeater half way to its loads when they lie more than
+# ECO_REPEATER_REACH um from their driver. The nets of the shift pass's router violations are routed again
+# from scratch (runs/20, trial C).
 canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
-canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
+canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing ECO_SIZING_ROUNDS=8 \
+  ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=60 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
   ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 canrx.eco_setup.sources = flow/eco_route.tcl flow/eco_write.tcl
 canrx.eco_setup.products = final.odb final.spef final.def final.v

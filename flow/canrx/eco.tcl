@@ -24,6 +24,14 @@ if {$mode eq "func"} {
 }
 report_corner_slack "routed $pass"
 
+# Cells of one footprint
+# The kit's LVT, RVT and SLVT views of a cell share their layout, so a cell that only changed threshold voltage
+# keeps its place and its wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
+
 # Setup and hold repair
 # The global-route estimate put the core inputs' hold about 5 ps better than extraction, and in shift mode the
 # scan clocks on both trees time the crossings between them for hold. Sign-off's own extraction read setup 2 ps
@@ -78,6 +86,26 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   # ECO_SETUP_MOVES=sizing keeps the setup repair to cell size, threshold voltage and pin order, so that it makes
   # no net and removes none.
   set moves [expr {$sizing ? {-skip_buffering -skip_buffer_removal -skip_gate_cloning} : {}}]
+
+  # Setup repair
+  # Each resized cell's nets are priced by the global route in place of their extraction, which on the routed
+  # top put the gain of a sizing round at about three times what the extraction, read again, then showed
+  # (runs/20). Sizing therefore runs in rounds, with the extraction read again after each, until the
+  # extraction meets the margin or ECO_SIZING_ROUNDS rounds have run. The wires of a resized cell are unchanged
+  # until it moves, so the extraction stays valid for them.
+  proc repair_setup {moves} {
+    global corners out
+    set rounds [expr {[llength $moves] ? $::env(ECO_SIZING_ROUNDS) : 1}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$moves -verbose
+      if {![llength $moves]} break
+      foreach corner $corners {
+        read_spef -corner $corner $out/$::env(ECO_FROM).spef
+      }
+      report_corner_slack "sizing round $round"
+      if {[sta::worst_slack_scene [sta::find_scene [lindex $corners 0]] max] >= $::env(ROUTE_SETUP_MARGIN) * 1e-12} break
+    }
+  }
   if {[llength $missing] && !$sizing} {
     puts "No repair after routing in $mode mode: [llength $missing] nets without a whole global route (EST-0026)"
   } elseif {[llength $missing]} {
@@ -94,7 +122,7 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
       }
     }
     if {$repair_setup} {
-      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$moves -verbose
+      repair_setup $moves
     }
     if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose} message]} {
       puts "Hold repair stopped in $pass pass: $message"
@@ -107,9 +135,56 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
       set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
     }
     if {$repair_setup} {
-      repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$moves -verbose
+      repair_setup $moves
     }
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+  }
+
+  # Repeaters on long nets over the slew limit
+  # Where the global route misses pins, repair_design cannot run. Pins still over the limit on the extraction
+  # get a repeater half way from their driver, since the 4 pins left by run 19 sat at the end of 160 um of wire
+  # behind a BUFx16f, which a larger driver would not help.
+  if {[info exists ::env(ECO_REPEATER)] && $::env(ECO_REPEATER) ne "" && [llength $missing]} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -digits 1
+    set text [utl::redirectStringEnd]
+    set loads {}
+    foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+      set sta_pin [get_pins -quiet $pin]
+      if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} continue
+      set net [get_nets -quiet -of_objects $sta_pin]
+      if {$net eq ""} continue
+      dict lappend loads [get_full_name $net] $sta_pin
+    }
+    set repeaters 0
+    foreach name [dict keys $loads] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found dx dy
+      set pins [lsort -unique [dict get $loads $name]]
+      set sx 0
+      set sy 0
+      foreach pin $pins {
+        set term [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+        lassign [$term getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set lx [expr {$sx / [llength $pins]}]
+      set ly [expr {$sy / [llength $pins]}]
+      set reach [expr {(abs($lx - $dx) + abs($ly - $dy)) / 1000.0}]
+      if {$reach < $::env(ECO_REPEATER_REACH)} continue
+      set x [expr {($dx + $lx) / 2000.0}]
+      set y [expr {($dy + $ly) / 2000.0}]
+      # Without names of its own the buffer insertion stopped OpenROAD (segmentation fault in makeNewInstName).
+      insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $::env(ECO_REPEATER) -location [list $x $y] \
+        -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+      incr repeaters
+      puts [format "Repeater at (%.1f, %.1f) um on %s: %d loads %.0f um from their driver" $x $y $name [llength $pins] $reach]
+    }
+    puts "Repeaters on nets over the slew limit: $repeaters"
   }
 
   # Only new and resized cells move: every other placed cell is held firm while they are legalized, and the moving
@@ -119,7 +194,8 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]} {
+    if {[dict exists $places $name] &&
+        [footprint [lindex [dict get $places $name] 1]] eq [footprint [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
         lappend held $inst
@@ -145,14 +221,35 @@ if {$repair_setup || $repair_electrical || $worst_hold < $::env(ROUTE_HOLD_MARGI
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] &&
-        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [$inst getLocation] &&
+        [footprint [lindex [dict get $places $name] 1]] eq [footprint [[$inst getMaster] getName]]} continue
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched $net 1
       }
     }
+  }
+  # Nets of the previous route's violations are routed again from scratch. Each one's driver is set down where
+  # it stands, so that the incremental global route takes the net again.
+  if {[info exists ::env(ECO_REROUTE_FROM)] && [file exists $out/$::env(ECO_REROUTE_FROM)]} {
+    set file [open $out/$::env(ECO_REROUTE_FROM)]
+    set report [read $file]
+    close $file
+    set rerouted 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched $net]} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+        set inst [$driver getInst]
+        lassign [$inst getLocation] x y
+        $inst setLocation $x $y
+      }
+      dict set touched $net 1
+      incr rerouted
+    }
+    puts "Nets of the previous route's violations routed again: $rerouted"
   }
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
