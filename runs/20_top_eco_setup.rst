@@ -4,7 +4,8 @@ Top: why the ECO passes missed setup and slew, and a last functional pass
 Run 19's functional ECO pass had repaired setup to +10.1 ps on its own estimate, yet sign-off read -27.6 ps
 on the final layout, and the pass's electrical repair left 4 pins over the slew limit. This record traces
 both misses on run 19's databases, adds a last functional pass to the top's flow (``eco_setup``, commits
-40a2502 and 5317982) and takes it through two trials on run 19's layout. The trials ran in a scratch folder
+40a2502 and 5317982, and its rounds, repeaters and rerouting in 8aa20d0) and takes it through three trials on
+run 19's layout. The trials ran in a scratch folder
 whose top started from run 19's functional-pass database after the shift pass of e45763a (a detailed route
 without a repair, run on a copy in runs/19), with run 19's group views. That folder has no synthesis
 netlist, so sign-off's size, equivalence and gate-level checks could not run there and are not counted below.

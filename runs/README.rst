@@ -46,6 +46,10 @@ Run   Tree                          Level                  Stage         WNS (ps
 19    f359d73                       canrx                  global route  +10.6      0         +8.1 (FF)  0         n/a    n/a          19
 19    f359d73                       canrx                  routed        -32.5      -1,383    -6.8 (FF)  0         1      n/a          19
 19    f359d73, f466f37              canrx                  sign-off      -27.6      -388.3    +3.4 (FF)  0         15     n/a          19
+20    5317982, trial A              canrx                  sign-off      -28.4      -132.1    +3.4 (FF)  0         1      n/a          20
+20    8aa20d0, trial B              canrx                  sign-off      +18.7      0         +3.4 (FF)  0         1      n/a          20
+20    8aa20d0, trial C              canrx                  finish        +21.2      0         +11.9 (FF) 0         1      n/a          20
+21    5317982, clean clone          canrx_group            sign-off      +35.2      0         +11.4 (FF) 0         0      4,440        21
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
@@ -76,3 +80,9 @@ Run 19 is the route stage of f359d73 and the stages after it, on the placement a
 which the clone took from that build with the same inputs. Its shift-mode ECO pass and the stages after it
 were run by hand at f466f37 (runs/19). The sign-off row's hold is shift mode's at FF, and its DRC column the
 router violations that the layout keeps.
+Run 20 holds three trials of the top's last ECO pass on run 19's layout after the shift pass of e45763a, in a
+scratch folder without the synthesis netlist, so sign-off's size, equivalence and gate-level checks could not
+run there. Trial A is the pass of 5317982, trial B (six threads) adds the sizing rounds, and trial C (four
+threads) the repeaters and the rerouting; trial C's sign-off run was stopped unfinished, so its row gives the
+finish stage's figures. Hold in the sign-off rows is shift mode's at FF. Run 21 is ``make signoff`` in a clean clone of 5317982: the group signed off with run 18's figures, and
+the top's detailed route was stopped by the kernel for want of memory (runs/21).

@@ -12,18 +12,19 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 
 The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off: its layout of the
 clean build of 53e41b3, with a core_clk tree of two SLVT roots, ended SIGNOFF PASS with 28 checks passed at
-commit 8487986 (runs/18), and every own check of the group passes on it. The top's last layout is run 19: the
-route stage of f359d73 on the placement and tree of 53e41b3's clean build, with its shift-mode ECO pass and
-the stages after it run by hand at f466f37 (runs/19). Its sign-off ended SIGNOFF FAIL with 23 checks passed.
-It misses setup at SS by 27.6 ps, keeps 15 router violations at one spot of the channel (6 shorts, which
-fail routing, drc and lvs), and has 4 pins over the slew limit at SS. The top's clock misses its 350 ps
-limit by 54 ps, its skew limit at SS by 7 ps and the clock slew limit at TT at one trunk node. Hold, sign-off's
-clock checks, the taps, the top-to-group port registers, IR drop and power pass. No `make signoff` has run in
-full on the current flow: the clean run of 53e41b3 (runs/18) stopped at its top's global route, which the
-route stage of f359d73 fixes. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 81c4cb3 with an
-empty HOME and build folder; the later commits change records, documents and the top's ECO script, which CI
-does not run. Figures below name their run; every top figure rests on the
-abstract SRAM models and is an estimate.
+commit 8487986 (runs/18), a `make signoff` in a clean clone of 5317982 signed it off again with the same
+figures (runs/21), and every own check of the group passes. The top's last layout judged by sign-off in a
+build of the flow is run 19 (runs/19), which ended SIGNOFF FAIL: setup at SS missed by 27.6 ps, 15 router
+violations at one spot, and 4 pins over the slew limit at SS. The top's ECO now ends with a sizing pass that
+reads the extraction again after each round; on run 19's layout that pass met setup with +18.7 ps at SS in
+sign-off and left one router violation and 4 pins over the slew limit at SS (runs/20, trial B), and a repeater
+step removed those 4 pins from the flow's own report (trial C, not judged by sign-off). The top's clock misses
+its 350 ps limit by 54 ps, its skew limit at SS by 7 ps and the clock slew limit at TT at one trunk node, and
+flat shift-mode hold inside the groups misses by 14.2 ps at FF. The `make signoff` of 5317982 lost its top to
+the kernel's out-of-memory kill in detailed routing, because trials ran beside it; it was started again in the
+same clone at 8aa20d0, and its result is not in this commit (runs/21). CI (`.ci/run`, which runs `make ci`)
+passed on a clean clone of 81c4cb3 with an empty HOME and build folder, and has not yet run on the later flow changes. Figures below name their run; every
+top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
@@ -52,9 +53,9 @@ abstract SRAM models and is an estimate.
 | can_clk insertion / skew per group, SS | 350 / 80 ps | 162.9 to 163.4 ps (runs/19) / 32.8 ps (the group alone, runs/18) | runs/19, runs/18 |
 | Clock slew at every clock tree pin, TT | 60 ps | 109.1 ps at the trunk's half node (44.3 ps at the worst register) | runs/19 |
 | Regional gate enables and their copies, setup at their own gate's clock | 0 ps | +29.4 ps at SS, +477.5 ps at FF (35 gates and copies) | runs/19 |
-| Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | -27.6 ps (26 endpoints, -388.3 ps in all) / +3.4 ps (shift mode, FF) | runs/19 |
+| Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | -27.6 ps (26 endpoints, -388.3 ps in all) / +3.4 ps (shift mode, FF); +18.7 ps setup with the sizing rounds of the current flow on that layout | runs/19; runs/20, trial B |
 | Top flat setup at SS / hold at FF, both netlists | 0 ps | -29.1 / +11.0 ps functional, shift-mode hold -14.2 ps at FF inside the groups | runs/19 |
-| Top router violations / pins over the slew limit at SS | 0 | 15 (6 shorts) / 4 (worst 0.387 ns against 0.32) | runs/19 |
+| Top router violations / pins over the slew limit at SS | 0 | 15 (6 shorts) / 4 (worst 0.387 ns against 0.32); 1 / 4 after the current flow's last pass (trial B), 1 / none in the flow's own report with repeaters (trial C) | runs/19; runs/20 |
 | Top idle power against full load | 15 % | 12.76 % (3.79 of 29.72 mW at TT, standard cells) | runs/19 |
 | Top static IR drop | 2.0 % | 1.00 % (sign-off) | runs/19 |
 
@@ -75,7 +76,7 @@ crossings, placement, macros, grid, power, parasitics, corners, mutants, constra
 drop, levels and goals on run 19, and its own scan flush, SLVT count and idle power pass there. The RTL is
 frozen at commit 274a552.
 
-Open, each with its row in signoff/pending (figures of run 19):
+Open, each with its row in signoff/pending, or its item below:
 
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/19, 403.8 ps).
@@ -84,17 +85,20 @@ Open, each with its row in signoff/pending (figures of run 19):
   (87.4 ps) goes with it.
 - The clock slew at TT is 109.1 ps at the input of the trunk's half node, which the center node drives over
   116 um without a repeater.
-- Setup at SS misses by 27.6 ps on 26 endpoints, the worst from a crossbar input's urgent flag into another
-  input's tail data, after the functional ECO pass had repaired it to +10.1 ps on its extraction before its
-  route.
-- 15 router violations (6 shorts) at one spot of the channel, about 2 um across, left by the functional ECO
-  pass's route. The shift pass, which would have routed them again, changed nothing: the global route that it
-  takes from the routed wires missed pins of four nets. Such a pass now changes no cell and still routes,
-  which left 1 of the 15 on a copy of the database, not yet taken through sign-off. They fail routing, drc and
-  lvs.
-- 4 pins over the slew limit at SS (worst 0.387 ns against 0.32), from 232 in runs/14.
+- Top setup at SS. Run 19 missed by 27.6 ps, after its functional ECO pass had put a buffer on an 87-load net
+  that came out 26 ps slower once routed than the repair had estimated (runs/20). The current flow's sizing
+  rounds met setup on that layout (+18.7 ps, trial B), but no build of the current flow has been judged yet,
+  so the row canrx:slack was removed on the trials' evidence alone.
+- Pins over the slew limit: 4 at SS, 25 at TT and 49 at FF in trial A (worst 0.386 ns against 0.32), at the
+  end of about 160 um of wire behind a repeater from the functional ECO pass. The later passes cannot run
+  `repair_design`, since their global route misses pins of four nets. The current flow's repeater step removed
+  the 4 worst pins in trial C, which sign-off has not judged.
+- One router violation (M3 spacing between a net and filter RAM 2, at (309.4, 98.6) um), which fails routing.
+  The 15 violations of run 19 fell to this one when the shift pass routed again, and it stayed when its net
+  was routed from scratch (runs/20). drc and lvs found nothing at it.
 - Flat shift-mode hold inside the groups, -14.2 ps at FF (from -61.4 ps in runs/14), where the scan clock
   reaches the group's two clock pins further apart than the group's 30 ps window.
+- `make signoff` of the current flow from a clean checkout, and the release runs (runs/21).
 
 Noted, with no check or limit on it: in the idle trial of runs/10, on placement-estimated wires, the group's
 gate stayed open for 84 % of the full-load window, since the store's `busy` spans each frame.
