@@ -304,16 +304,20 @@ What is not signed off
 ======================
 
 The group is signed off. Its layout of the clean build of 53e41b3, with the
-two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), and
-the project's own checks of the group pass on it. The top is not signed off.
-Its last layout, run 19, ended SIGNOFF FAIL (runs/19) with these misses:
+two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), a
+clean ``make signoff`` of 5317982 signed it off again with the same figures
+(runs/21), and the project's own checks of the group pass on it. The top is
+not signed off. Its last layout judged by sign-off in a build of the flow,
+run 19, ended SIGNOFF FAIL (runs/19), and trials of the current last ECO pass
+on that layout (runs/20) leave these misses:
 
-- Setup at SS misses by 27.6 ps on 26 endpoints, and flat timing of the top
-  with the groups' netlists by 29.1 ps. Shift-mode hold inside the groups
-  misses flat by up to 14.2 ps at FF.
-- 15 router violations, 6 of them shorts, lie within about 2 um of (217.4,
-  101.5) um in the channel, and fail routing, DRC and LVS.
-- 4 pins are over the slew limit at SS.
+- One router violation, an M3 spacing between a net and filter RAM 2 at
+  (309.4, 98.6) um, which fails sign-off's routing check.
+- Pins over the slew limit: 4 at SS, 25 at TT and 49 at FF before the
+  current flow's repeater step, which removed the 4 worst from the flow's
+  own report. Sign-off has not judged that step.
+- Setup at SS met with +18.7 ps in trial B. Run 19 itself missed by 27.6 ps.
+  Shift-mode hold inside the groups misses flat by up to 14.2 ps at FF.
 - The top's flops reach 403.8 ps at SS against 350 ps, with 87.4 ps of skew
   against 80 ps, and the clock slew at the trunk's half node is 109.1 ps at
   TT against 60 ps.

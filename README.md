@@ -23,7 +23,7 @@ its 350 ps limit by 54 ps, its skew limit at SS by 7 ps and the clock slew limit
 flat shift-mode hold inside the groups misses by 14.2 ps at FF. The `make signoff` of 5317982 lost its top to
 the kernel's out-of-memory kill in detailed routing, because trials ran beside it; it was started again in the
 same clone at 8aa20d0, and its result is not in this commit (runs/21). CI (`.ci/run`, which runs `make ci`)
-passed on a clean clone of 81c4cb3 with an empty HOME and build folder, and has not yet run on the later flow changes. Figures below name their run; every
+passed on a clean clone of 491120b with an empty HOME and build folder. Figures below name their run; every
 top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
