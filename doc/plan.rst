@@ -439,6 +439,22 @@ side through a synchronized request and acknowledge, and the gates stay open
 through that handshake. The minimum lengths and the effect of each reset are
 given in the interface specification.
 
+The constraints anchor each raw reset pin on the clock that captures it, with
+a zero input delay, bound it by one core period and take it out of hold
+(``set_false_path -hold`` from the reset ports, and to the groups' can_rst_n
+pins). These are paths inside one clock, and the exception rests on the
+structure. Each raw pin is read only by the first flop of a
+``canrx_reset_sync`` in its own domain, and at the top the CAN reset pins go
+straight to the groups' can_rst_n pins, whose only reader is the group's own
+synchronizer. The pin changes with no relation to the clock, so its first flop
+can miss either edge or go metastable, and the second flop gives it a full
+cycle to settle. A hold check on that first flop would judge a timing that the
+source never keeps. The sign-off configuration of each level declares these
+crossings with the reset scheme and the synchronizer's first flop as their end,
+and sign-off's crossings check, which passes on both levels (runs/18, runs/19),
+requires a listed scheme for every asynchronous input and checks that the
+netlist has that scheme's structure.
+
 Modes
 =====
 
