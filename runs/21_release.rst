@@ -47,5 +47,14 @@ The restart at 8aa20d0
 rounds, the repeaters and the rerouting of the last ECO pass (runs/20, trials B and C) and removes the pending
 rows canrx:slack, canrx:drc and canrx:lvs. The files that the group's stages and the top's stages up to global
 routing read are the same byte for byte at both commits, so make kept them and started the top again at its
-route stage. The run is not a build from an empty folder at 8aa20d0, and its result is not in this commit.
-Release 1.0 is not made.
+route stage. The run is not a build from an empty folder at 8aa20d0.
+
+The route stage gave the same global-route figures again. Its detailed route ended with no violation, where
+run 19's had left one, and the extraction read setup lower than in run 19::
+
+    Router violations: 0 after at most 20 passes, left in the routed database
+    routed func slow: wns -39.9 ps, tns -1519.3 ps, hold 20.0 ps
+    routed func fast: wns 234.8 ps, tns 0.0 ps, hold -7.1 ps
+
+The functional ECO pass then routed 1,247 nets again. The rest of the run had not finished when this record
+was written, so its sign-off is not in this commit, and release 1.0 is not made.
