@@ -56,5 +56,61 @@ run 19's had left one, and the extraction read setup lower than in run 19::
     routed func slow: wns -39.9 ps, tns -1519.3 ps, hold 20.0 ps
     routed func fast: wns 234.8 ps, tns 0.0 ps, hold -7.1 ps
 
-The functional ECO pass then routed 1,247 nets again. The rest of the run had not finished when this record
-was written, so its sign-off is not in this commit, and release 1.0 is not made.
+The functional ECO pass routed 1,247 nets again and left 3 router violations. The shift pass found 2 nets
+without a whole global route, so it only routed again, and left 1. The last pass sized in all 8 rounds, put in
+two repeaters and routed the violation's net again::
+
+    routed setup slow: wns -44.8 ps, tns -819.0 ps, hold 25.3 ps
+    sizing round 1 slow: wns -6.5 ps ... round 3: 2.1 ps ... round 8: 4.5 ps
+    Repeater at (301.6, 46.3) um on net24177: 4 loads 161 um from their driver
+    Repeater at (322.1, 65.0) um on net23067: 3 loads 115 um from their driver
+    Router violations after the repair in func mode: 0 after at most 10 passes, left in the database
+    final slow: wns -3.2 ps, tns -3.2 ps, hold 25.5 ps
+    final fast: wns 251.2 ps, tns 0.0 ps, hold 11.9 ps
+
+The sizing rounds levelled off near +4 ps on the extraction, well short of the 30 ps margin, and the route of
+the moved cells took 8 ps of that. The top's sign-off::
+
+    SIGNOFF FAIL canrx (not signed off): 26 passed; failed: routing, slack, record; open: electrical
+    fail setup/func/SS: -0.003175 ns (at least 0), u_crossbar.group_input[2].urgent_q$_SDFF_PP0_/QN to
+        u_crossbar.group_input[1].tail_data[113]$_DFFE_PP_/D; 1 of 13623 endpoints miss
+    fail pending/*: nothing fails under the pending row canrx:routing: remove the row
+    fail setup_slack_ns: -0.003175, recorded as -0.027639 (within 0.0222)
+    fail slew/func/SS: 37 pins over; worst _30468_/B 0.3456 ns (at most 0.32)
+    fail slew/func/FF: 44 pins over; worst _30468_/B 0.3796 ns (at most 0.32)
+
+=====================================  ==================  ==================
+Top, sign-off                          run 19              runs/21 (8aa20d0)
+=====================================  ==================  ==================
+Setup at SS                            -27.6 ps, 26 ends   -3.2 ps, 1 end
+Hold, shift mode at FF                 +3.4 ps             +3.4 ps
+Router violations                      15 (6 shorts)       0
+drc, lvs                               fail                pass
+Pins over the slew limit, SS/TT/FF     4 / 4 / 28          37 / 36 / 44
+Worst slew at SS                       0.387 ns            0.346 ns
+Power                                  77.40 mW            77.41 mW
+=====================================  ==================  ==================
+
+The worst slew pins (``_30468_/B``, ``_30433_/A2``) are loads of the 87-load enable net of a crossbar input
+that runs/20 traced, up to 26 ps over at SS; the others were not read one by one. The routing failure is the pending row canrx:routing, which had nothing
+left under it, and the record failure is the setup figure, which moved 24.5 ps against the 22.2 ps that the
+record allows. Both rows are brought up to date at the commit of this record: canrx:routing is removed and
+canrx:slack is back with the figure above. drc, lvs, gate-level simulation of both netlists (24 of 24), IR
+drop, power and sign-off's clock checks pass.
+
+The project's own checks of the top in the same run:
+
+=====================  ======  =================================================================
+Check                  Result  Figures
+=====================  ======  =================================================================
+top-clocks             fail    top flops 405.0 ps and SRAM pins 394.2 ps at SS (350), skew 86.7 ps
+                               at SS and 83.8 ps at FF (80), clock slew 110.0 ps at TT (60)
+flat-timing            fail    setup -4.7 ps at SS (4 endpoints), shift hold -16.2 ps at FF
+                               (951 endpoints inside the groups)
+top-scan-shift         pass
+top-slvt               pass    1,529 of 37,923 cells SLVT (4.03 %)
+top-idle-power         pass    3.80 of 29.73 mW at TT (12.77 %)
+=====================  ======  =================================================================
+
+The group's own checks passed again. Release 1.0 is not made: this run is not a build from an empty folder at
+one commit, and the top is not signed off.

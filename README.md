@@ -13,17 +13,18 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off: its layout of the
 clean build of 53e41b3, with a core_clk tree of two SLVT roots, ended SIGNOFF PASS with 28 checks passed at
 commit 8487986 (runs/18), a `make signoff` in a clean clone of 5317982 signed it off again with the same
-figures (runs/21), and every own check of the group passes. The top's last layout judged by sign-off in a
-build of the flow is run 19 (runs/19), which ended SIGNOFF FAIL: setup at SS missed by 27.6 ps, 15 router
-violations at one spot, and 4 pins over the slew limit at SS. The top's ECO now ends with a sizing pass that
-reads the extraction again after each round; on run 19's layout that pass met setup with +18.7 ps at SS in
-sign-off and left one router violation and 4 pins over the slew limit at SS (runs/20, trial B), and a repeater
-step removed those 4 pins from the flow's own report (trial C, not judged by sign-off). The top's clock misses
-its 350 ps limit by 54 ps, its skew limit at SS by 7 ps and the clock slew limit at TT at one trunk node, and
-flat shift-mode hold inside the groups misses by 14.2 ps at FF. The `make signoff` of 5317982 lost its top to
-the kernel's out-of-memory kill in detailed routing, because trials ran beside it; it was started again in the
-same clone at 8aa20d0, and its result is not in this commit (runs/21). CI (`.ci/run`, which runs `make ci`)
-passed on a clean clone of 491120b with an empty HOME and build folder. Figures below name their run; every
+figures (runs/21), and every own check of the group passes. The top's last layout is that of runs/21: `make signoff` in a clean clone of
+5317982, whose top was stopped by the kernel's out-of-memory kill in detailed routing and which was started
+again in the same clone at 8aa20d0 (the group and the top's stages up to global routing kept, with the same
+inputs). Its sign-off ended SIGNOFF FAIL with 26 checks passed: setup at SS misses by 3.2 ps at one endpoint,
+37 pins at SS (44 at FF) are over the slew limit, and the routing and record checks failed on a pending row
+with nothing left under it and on the setup figure that moved from run 19's -27.6 ps. The router left no
+violation, and drc, lvs, gate-level simulation, IR drop, power, hold and sign-off's clock checks pass. The
+top's clock misses its 350 ps limit by 55 ps, its skew limit by 7 ps at SS and 4 ps at FF, and the clock slew
+limit at TT at one trunk node, and flat shift-mode hold inside the groups misses by 16.2 ps at FF. No build
+from an empty folder at one commit has yet run through sign-off with the current flow. CI (`.ci/run`, which
+runs `make ci`) passed on a clean clone of 491120b with an empty HOME and build folder; the later commits change
+records, documents and signoff/pending. Figures below name their run; every
 top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
@@ -43,20 +44,20 @@ top figure rests on the abstract SRAM models and is an estimate.
 | Group clock slew at every clock pin, TT | 60 ps | 51.5 ps (`make group-clocks`) | runs/18 |
 | Group static IR drop | 1.0 % | 0.15 % | runs/18 |
 | Group idle power against full load | 15 % | 2.77 % (0.127 of 4.567 mW at TT) | runs/18 |
-| SLVT share of cells | 25 % | 5.07 % group, 3.79 % top (`make group-slvt`, `make top-slvt`) | runs/18, runs/19 |
+| SLVT share of cells | 25 % | 5.07 % group, 4.03 % top (`make group-slvt`, `make top-slvt`) | runs/21 |
 | core_clk trunk taps matched, SS / TT / FF | 40 ps | 2.4 / 2.3 / 2.4 ps (taps at 259.0 to 261.4 ps at SS) | runs/19 |
-| core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 403.8 / 392.9 ps (329.2 / 324.6 ps at TT), `make top-clocks`; the finish stage reads the SRAM pins at up to 393.7 ps | runs/19 |
-| core_clk skew within the top, SS / TT / FF | 80 ps | 87.4 / 77.8 / 79.9 ps | runs/19 |
+| core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 405.0 / 394.2 ps (`make top-clocks`); 403.8 / 392.9 ps in run 19 | runs/21, runs/19 |
+| core_clk skew within the top, SS / FF | 80 ps | 86.7 / 83.8 ps (`make top-clocks`); 87.4 / 79.9 ps in run 19 | runs/21, runs/19 |
 | core_clk insertion at group flops, SS | 600 ps | 416.6 to 419.3 ps (latest flop of each group, `make top-clocks`) | runs/19 |
 | core_clk skew within each group, SS | 80 ps | 33.7 ps (the group alone) | runs/18 |
 | Top and group port registers, SS / TT / FF | 100 ps | 78.0 to 83.0 / 77.4 to 79.8 / 81.9 to 84.3 ps | runs/19 |
 | can_clk insertion / skew per group, SS | 350 / 80 ps | 162.9 to 163.4 ps (runs/19) / 32.8 ps (the group alone, runs/18) | runs/19, runs/18 |
-| Clock slew at every clock tree pin, TT | 60 ps | 109.1 ps at the trunk's half node (44.3 ps at the worst register) | runs/19 |
+| Clock slew at every clock tree pin, TT | 60 ps | 110.0 ps at the trunk's half node (run 19: 109.1 ps; 44.3 ps at the worst register) | runs/21, runs/19 |
 | Regional gate enables and their copies, setup at their own gate's clock | 0 ps | +29.4 ps at SS, +477.5 ps at FF (35 gates and copies) | runs/19 |
-| Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | -27.6 ps (26 endpoints, -388.3 ps in all) / +3.4 ps (shift mode, FF); +18.7 ps setup with the sizing rounds of the current flow on that layout | runs/19; runs/20, trial B |
-| Top flat setup at SS / hold at FF, both netlists | 0 ps | -29.1 / +11.0 ps functional, shift-mode hold -14.2 ps at FF inside the groups | runs/19 |
-| Top router violations / pins over the slew limit at SS | 0 | 15 (6 shorts) / 4 (worst 0.387 ns against 0.32); 1 / 4 after the current flow's last pass (trial B), 1 / none in the flow's own report with repeaters (trial C) | runs/19; runs/20 |
-| Top idle power against full load | 15 % | 12.76 % (3.79 of 29.72 mW at TT, standard cells) | runs/19 |
+| Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | -3.2 ps (1 endpoint) / +3.4 ps (shift mode, FF); run 19 -27.6 ps | runs/21, runs/19 |
+| Top flat setup at SS / hold at FF, both netlists | 0 ps | -4.7 ps functional, shift-mode hold -16.2 ps at FF inside the groups | runs/21 |
+| Top router violations / pins over the slew limit at SS | 0 | 0 / 37 (44 at FF, worst 0.346 ns at SS against 0.32) | runs/21 |
+| Top idle power against full load | 15 % | 12.77 % (3.80 of 29.73 mW at TT, standard cells) | runs/21 |
 | Top static IR drop | 2.0 % | 1.00 % (sign-off) | runs/19 |
 
 ## Status
@@ -79,26 +80,22 @@ frozen at commit 274a552.
 Open, each with its row in signoff/pending, or its item below:
 
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
-  first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/19, 403.8 ps).
+  first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/21, 403.8 ps in
+  run 19 and 405.0 ps in runs/21).
   The trunk from the southwest pin reaches its taps at about 260 ps on routed wires, and a register behind a
-  gate, a buffer and a leaf lands about 100 ps later (doc/plan.rst, section Core clock trunk). The skew at SS
-  (87.4 ps) goes with it.
-- The clock slew at TT is 109.1 ps at the input of the trunk's half node, which the center node drives over
-  116 um without a repeater.
-- Top setup at SS. Run 19 missed by 27.6 ps, after its functional ECO pass had put a buffer on an 87-load net
-  that came out 26 ps slower once routed than the repair had estimated (runs/20). The current flow's sizing
-  rounds met setup on that layout (+18.7 ps, trial B), but no build of the current flow has been judged yet,
-  so the row canrx:slack was removed on the trials' evidence alone.
-- Pins over the slew limit: 4 at SS, 25 at TT and 49 at FF in trial A (worst 0.386 ns against 0.32), at the
-  end of about 160 um of wire behind a repeater from the functional ECO pass. The later passes cannot run
-  `repair_design`, since their global route misses pins of four nets. The current flow's repeater step removed
-  the 4 worst pins in trial C, which sign-off has not judged.
-- One router violation (M3 spacing between a net and filter RAM 2, at (309.4, 98.6) um), which fails routing.
-  The 15 violations of run 19 fell to this one when the shift pass routed again, and it stayed when its net
-  was routed from scratch (runs/20). drc and lvs found nothing at it.
-- Flat shift-mode hold inside the groups, -14.2 ps at FF (from -61.4 ps in runs/14), where the scan clock
+  gate, a buffer and a leaf lands about 100 ps later (doc/plan.rst, section Core clock trunk). The skew (86.7
+  ps at SS, 83.8 ps at FF in runs/21) goes with it.
+- The clock slew at TT is 110.0 ps (runs/21) at the input of the trunk's half node, which the center node
+  drives over 116 um without a repeater.
+- Top setup at SS misses by 3.2 ps at one endpoint (runs/21). The last ECO pass sizes in rounds and reads the
+  extraction again after each, since the global-route estimate overstated a sizing round's gain about
+  threefold (runs/20), but its rounds levelled off at +4.5 ps and the route of the moved cells took 8 ps.
+- 37 pins at SS, 36 at TT and 44 at FF over the slew limit (worst 0.346 ns at SS, 0.380 ns at FF), led by the
+  loads of a crossbar input's 87-load enable net. The ECO passes after the first cannot run `repair_design`,
+  since their global route misses pins of some nets.
+- Flat shift-mode hold inside the groups, -16.2 ps at FF in runs/21 (-61.4 ps in runs/14), where the scan clock
   reaches the group's two clock pins further apart than the group's 30 ps window.
-- `make signoff` of the current flow from a clean checkout, and the release runs (runs/21).
+- `make signoff` of the current flow from an empty build folder, the `--record` run and the release runs.
 
 Noted, with no check or limit on it: in the idle trial of runs/10, on placement-estimated wires, the group's
 gate stayed open for 84 % of the full-load window, since the store's `busy` spans each frame.
