@@ -307,21 +307,20 @@ The group is signed off. Its layout of the clean build of 53e41b3, with the
 two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), a
 clean ``make signoff`` of 5317982 signed it off again with the same figures
 (runs/21), and the project's own checks of the group pass on it. The top is
-not signed off. Its last layout judged by sign-off in a build of the flow,
-run 19, ended SIGNOFF FAIL (runs/19), and trials of the current last ECO pass
-on that layout (runs/20) leave these misses:
+not signed off. Its last layout, from the ``make signoff`` of runs/21
+(restarted at 8aa20d0 after an out-of-memory stop), ended SIGNOFF FAIL with
+these misses:
 
-- One router violation, an M3 spacing between a net and filter RAM 2 at
-  (309.4, 98.6) um, which fails sign-off's routing check.
-- Pins over the slew limit: 4 at SS, 25 at TT and 49 at FF before the
-  current flow's repeater step, which removed the 4 worst from the flow's
-  own report. Sign-off has not judged that step.
-- Setup at SS met with +18.7 ps in trial B. Run 19 itself missed by 27.6 ps.
-  Shift-mode hold inside the groups misses flat by up to 14.2 ps at FF.
-- The top's flops reach 403.8 ps at SS against 350 ps, with 87.4 ps of skew
-  against 80 ps, and the clock slew at the trunk's half node is 109.1 ps at
-  TT against 60 ps.
+- Setup at SS misses by 3.2 ps at one endpoint, and flat timing of the top
+  with the groups' netlists by 4.7 ps. Shift-mode hold inside the groups
+  misses flat by up to 16.2 ps at FF.
+- 37 pins at SS, 36 at TT and 44 at FF are over the slew limit, the worst at
+  0.346 ns at SS against 0.32 ns.
+- The top's flops reach 405.0 ps at SS against 350 ps, with 86.7 ps of skew
+  at SS and 83.8 ps at FF against 80 ps, and the clock slew at the trunk's
+  half node is 110.0 ps at TT against 60 ps.
 
+The router left no violation, and DRC and LVS pass.
 Hold passes at every corner in both modes, and so do sign-off's clock checks,
 the taps, the port registers and IR drop.
 

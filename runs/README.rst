@@ -50,6 +50,7 @@ Run   Tree                          Level                  Stage         WNS (ps
 20    8aa20d0, trial B              canrx                  sign-off      +18.7      0         +3.4 (FF)  0         1      n/a          20
 20    8aa20d0, trial C              canrx                  finish        +21.2      0         +11.9 (FF) 0         1      n/a          20
 21    5317982, clean clone          canrx_group            sign-off      +35.2      0         +11.4 (FF) 0         0      4,440        21
+21    8aa20d0, restart              canrx                  sign-off      -3.2       -3.2      +3.4 (FF)  0         0      n/a          21
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
@@ -85,4 +86,5 @@ scratch folder without the synthesis netlist, so sign-off's size, equivalence an
 run there. Trial A is the pass of 5317982, trial B (six threads) adds the sizing rounds, and trial C (four
 threads) the repeaters and the rerouting; trial C's sign-off run was stopped unfinished, so its row gives the
 finish stage's figures. Hold in the sign-off rows is shift mode's at FF. Run 21 is ``make signoff`` in a clean clone of 5317982: the group signed off with run 18's figures, and
-the top's detailed route was stopped by the kernel for want of memory (runs/21).
+the top's detailed route was stopped by the kernel for want of memory; the top's row is the same clone's
+``make signoff`` started again at 8aa20d0, which kept every stage before the top's route stage (runs/21).
