@@ -112,5 +112,16 @@ top-slvt               pass    1,529 of 37,923 cells SLVT (4.03 %)
 top-idle-power         pass    3.80 of 29.73 mW at TT (12.77 %)
 =====================  ======  =================================================================
 
-The group's own checks passed again. Release 1.0 is not made: this run is not a build from an empty folder at
+The group's own checks passed again, and ``make handoff`` wrote the views of both levels (GDS, LEF, Liberty at
+three corners, netlist, SPEF and both modes' constraints) from this layout. ``make signoff`` ended with a
+non-zero status and printed the two verdicts last::
+
+    make signoff: failed steps:
+      sh -c signoff run signoff/canrx.toml ...
+      make ... top-clocks
+      make ... flat-timing
+    SIGNOFF PASS canrx_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL canrx (not signed off): 26 passed; failed: routing, slack, record; open: electrical; ...
+
+Release 1.0 is not made: this run is not a build from an empty folder at
 one commit, and the top is not signed off.
