@@ -110,10 +110,12 @@ canrx.eco_shift.products = shift.odb shift.spef
 # Where the session's global route misses pins (EST-0026), repair_design would stop on those nets, so they are
 # held, and each net still over the slew limit gets a repeater half way to its loads when they lie more than
 # ECO_REPEATER_REACH um from their driver. The nets of the shift pass's router violations are routed again
-# from scratch (runs/20, trial C).
+# from scratch (runs/20, trial C). With a reach of 60 um, the 37 pins at SS of runs/21 were left: they hang on
+# one BUFx24 that drives 81 loads over 22 um of M2 and M3 (7.5 kohm of wire in all), 17 um from the centroid
+# of the pins over the limit. At 10 um such a net is split too (runs/22, trial D).
 canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
 canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing ECO_SIZING_ROUNDS=8 \
-  ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=60 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt \
+  ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=10 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
   ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 canrx.eco_setup.sources = flow/eco_route.tcl flow/eco_write.tcl
