@@ -75,8 +75,10 @@ fails shift-mode hold at FF as in runs/21::
     flat canrx shift FF hold: worst slack -16.2 ps, tns -8012.2 ps, 951 failing endpoints FAIL
 
 The worst shift-mode hold at SS (12.3 ps) lies on the opposite crossing, from core_clk's read pointer into
-can_clk's synchronizer. A delay buffer in front of a can mux moves the can_clk pin later by about twice as
-much at SS as at FF, so no count of buffers mends -16.2 ps at FF without breaking the 12.3 ps at SS: the chain
-of buffers and the trunk, whose delay is half wire, scale apart by about 40 ps from SS to FF, more than the
+can_clk's synchronizer. By reasoning, not by a run: a delay buffer in front of a can mux moves the can_clk pin
+later at both corners, and by more at SS than at FF, since the wires keep one RC at every corner and only cell
+delays scale. A later can_clk pin helps the failing crossing at FF and costs the other one at SS, so no count of
+buffers seems to mend -16.2 ps at FF while keeping the 12.3 ps at SS: the shift stage found the chain and the
+trunk, whose delay is half wire, about 40 ps apart from SS to FF (flow/canrx/shift_hold.tcl), more than the
 group's 30 ps window. The cure lies in the group's shift-mode window or in a scan clock path at the can mux
-that scales as the trunk does; neither is built.
+that scales as the trunk does; neither is built or tried.
