@@ -226,7 +226,7 @@ those straps is outside it.
 Level        Share  Measured
 ===========  =====  ==============================================
 canrx_group  1.0 %  0.15 % (sign-off, layout of 53e41b3, runs/18)
-canrx        2.0 %  1.00 % (sign-off, run 19, runs/19), estimate
+canrx        2.0 %  1.01 % (sign-off, runs/22), estimate
 ===========  =====  ==============================================
 
 ============================================  ============================
@@ -241,12 +241,12 @@ Standard cells, idle                          0.51 mW budget, plus the
 
 The table gives the plan's estimates from before layout, and the idle budget
 was derived from its 4 to 5 mW of full load. The standard cells measured in
-run 19 (below) take about six times that at full load, so the idle limit is
+runs/22 (below) take about six times that at full load, so the idle limit is
 judged against the measured figure.
 
 Sign-off's power of the whole block in the bench workload at TT is 77.4 mW
-(runs/19), an estimate since it rests on the SRAM models. The standard cells
-of the top take 29.72 mW at full load and 3.79 mW idle (12.76 %, runs/19),
+(runs/22), an estimate since it rests on the SRAM models. The standard cells
+of the top take 29.73 mW at full load and 3.80 mW idle (12.77 %, runs/22),
 and a group of 53e41b3 4.57 mW and 0.127 mW (2.77 %, runs/18). The split by clock domain is in the plan (section Power).
 
 Keep-outs and layers
@@ -304,25 +304,28 @@ What is not signed off
 ======================
 
 The group is signed off. Its layout of the clean build of 53e41b3, with the
-two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), a
-clean ``make signoff`` of 5317982 signed it off again with the same figures
-(runs/21), and the project's own checks of the group pass on it. The top is
-not signed off. Its last layout, from the ``make signoff`` of runs/21
-(restarted at 8aa20d0 after an out-of-memory stop), ended SIGNOFF FAIL with
-these misses:
+two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), and
+``make signoff`` signed it off again with the same figures in runs/21 and
+runs/22, where its release run (``--release``) passed too; the project's own
+checks of the group pass on it. The top is not signed off. Its layout from the
+``make signoff`` of 7a046d2 (runs/22), from which the views of release 1.0
+come, ended SIGNOFF FAIL with 29 checks passed and these misses:
 
-- Setup at SS misses by 3.2 ps at one endpoint, and flat timing of the top
-  with the groups' netlists by 4.7 ps. Shift-mode hold inside the groups
-  misses flat by up to 16.2 ps at FF.
-- 37 pins at SS, 36 at TT and 44 at FF are over the slew limit, the worst at
-  0.346 ns at SS against 0.32 ns.
-- The top's flops reach 405.0 ps at SS against 350 ps, with 86.7 ps of skew
-  at SS and 83.8 ps at FF against 80 ps, and the clock slew at the trunk's
-  half node is 110.0 ps at TT against 60 ps.
+- The routing check finds 2 of the router's spacing markers, each between a
+  signal wire and an SRAM's obstruction: net24237 on M2 along the east edge
+  of message bank 4 (x = 343.744 um) and net13503 on M3 along the north edge
+  of filter RAM 2 (y = 98.640 um). The GDS holds no SRAM layout, so the chip's
+  DRC with the real SRAMs decides whether they are errors there.
+- The project's clock check: the top's flops reach 404.1 ps at SS against
+  350 ps, with 87.8 ps of skew at SS and 82.6 ps at FF against 80 ps, and the
+  clock slew is 109.1 ps at TT against 60 ps at one trunk node.
+- The project's flat timing: shift-mode hold inside the groups misses by
+  14.1 ps at FF, from can_clk to core_clk registers. It binds only in shift
+  mode at FF; the functional mode passes flat (setup +16.1 ps at SS).
 
-The router left no violation, and DRC and LVS pass.
-Hold passes at every corner in both modes, and so do sign-off's clock checks,
-the taps, the port registers and IR drop.
+Setup (+16.1 ps at SS), hold at every corner in both modes, slew and
+capacitance, drc and lvs on the GDS, gate-level simulation, IR drop, power and
+sign-off's clock checks pass, and so do the taps and the port registers.
 
 Software
 ========

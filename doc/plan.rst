@@ -496,7 +496,12 @@ late at SS and 28 ps early at FF. That estimate is not borne out on the
 routed top. On the final layout of run 19 the scan clock reaches each group's
 two clock pins further apart than the group's 30 ps window, and flat
 shift-mode hold inside the groups fails by 14.2 ps at FF at 877 endpoints
-(runs/19). The miss is open, under the flat-timing row of signoff/pending.
+(runs/19); on that of the ``make signoff`` of 7a046d2 by 14.1 ps at 873
+(runs/22), while the opposite crossing has only 10.3 ps at SS. By reasoning,
+not a run, more buffers at the can mux would trade the one for the other, so
+the cure lies in the group's shift-mode window or in a scan clock path at the can mux that scales
+with corner as the trunk does (runs/22). The miss is open, under the
+flat-timing row of signoff/pending.
 scan_clk is held low in functional mode, so the buffers do not switch there.
 The insertion and skew limits apply in functional mode, from each clock's own
 pin.
@@ -730,7 +735,7 @@ load is mostly the host read path (bank-pair pipelines, read merge, R
 channel), estimated at 4 to 5 mW at TT. The idle limit of 15% leaves 0.6 to
 0.75 mW for everything that runs with every gate closed. That estimate and the
 budget below were made before layout. The top's standard cells measure
-29.72 mW at full load in run 19 (runs/19, estimate), so the 15% is judged
+29.73 mW at full load (runs/22, estimate), so the 15% is judged
 against that figure, and the measured split at the end of this section
 replaces the budget.
 
@@ -766,24 +771,25 @@ The measured split comes from ``make group-idle-power`` and ``make
 top-idle-power``, which simulate the bench's workload on a level's final
 netlist, annotate the switching of the full-load and idle windows and report
 standard-cell power at TT with the level's SPEF. The group's figures are from
-the final layout of 53e41b3 with the bench of 3214fd7 (runs/18), and the top's
-from the final layout of run 19 on that group (runs/19). The top's figures rest
+the final layout of 53e41b3 with the bench of 3214fd7 (runs/18, repeated in
+runs/22), and the top's from the final layout of the ``make signoff`` of
+7a046d2 on that group (runs/22). The top's figures rest
 on the abstract SRAM models, so they are estimates, and its macros take
 1.55 mW idle and 21.85 mW at full load beside them.
 
 =======================  ====================  ====================
 Clock domain, TT         Group, idle / full    Top, idle / full
 =======================  ====================  ====================
-core_clk, top's own      n/a                   3.258 / 11.440 mW
+core_clk, top's own      n/a                   3.262 / 11.449 mW
 core_clk, in the groups  0.052 / 4.492 mW      0.207 / 17.956 mW
 can_clk                  0.074 / 0.073 mW      0.297 / 0.296 mW
 cfg_clk                  n/a                   0.023 / 0.023 mW
 Several or none          0.001 / 0.001 mW      0.007 / 0.008 mW
-Standard cells           0.127 / 4.567 mW      3.793 / 29.723 mW
-Idle against full load   2.77%                 12.76%
+Standard cells           0.127 / 4.567 mW      3.796 / 29.732 mW
+Idle against full load   2.77%                 12.77%
 =======================  ====================  ====================
 
-Of the top's idle figure, 2.72 mW is in clock-tree cells. The four groups hold
+Of the top's idle figure, 2.72 mW is in clock-tree cells, and leakage over all cells is 0.41 mW. The four groups hold
 about 0.33 mW of it (0.082 mW each on their own), and the rest is the top's
 own: the trunk, the free-running branches, and the copies of the regional
 gates with their pads. The budget above gave the trunk and the
@@ -928,66 +934,71 @@ core_clk registers and     302.1 to 401.0  219.3 to 299.4  309.0 to 438.7  221.6
 group pins
 =========================  ==============  ==============  ==============  ==============
 
-The trunk as built, on the final extraction of the top of run 19 (route stage
-of f359d73 on the placement and tree of the clean build of 53e41b3, runs/19).
-The trunk is the third plan's: a root mux (AO22x2) at the southwest pin,
-INVx13 SLVT stages on M6 and M7 at most 100 um apart along the west end and
-the channel under the groups, the center node, two half nodes 116 um from it
-with no repeater between, and four slot nodes, and an ICGx5 regional gate at
-each of the eight taps. Every figure rests on the abstract SRAM models and is
-an estimate. Arrivals at the clock pins, in ps:
+The trunk as built, on the final extraction of the top of the ``make signoff``
+of 7a046d2 (runs/22), from its finish stage. Its placement and tree are those
+of runs/19 and runs/21, which the tree stage repeats. The trunk is the third
+plan's: a root mux (AO22x2) at the southwest pin, INVx13 SLVT stages on M6 and
+M7 at most 100 um apart along the west end and the channel under the groups,
+the center node, two half nodes 116 um from it with no repeater between, and
+four slot nodes, and an ICGx5 regional gate at each of the eight taps. Every
+figure rests on the abstract SRAM models and is an estimate. Arrivals at the
+clock pins, in ps:
 
 ================================  ==========  ==========  ==========
 Pin                               SS          TT          FF
 ================================  ==========  ==========  ==========
-Group gate 0 (tap)                260.1       220.0       201.8
-Group gate 1 (tap)                261.4       221.2       202.9
-Group gate 2 (tap)                260.8       220.6       202.3
+Group gate 0 (tap)                259.8       219.8       201.5
+Group gate 1 (tap)                261.2       221.0       202.7
+Group gate 2 (tap)                261.0       220.8       202.4
 Group gate 3 (tap)                259.2       219.1       200.8
-Pair gate 0 (tap)                 260.0       219.9       201.7
-Pair gate 1 (tap)                 261.3       221.1       202.8
-Pair gate 2 (tap)                 261.0       220.8       202.4
+Pair gate 0 (tap)                 259.7       219.7       201.5
+Pair gate 1 (tap)                 261.0       220.9       202.6
+Pair gate 2 (tap)                 261.2       220.9       202.6
 Pair gate 3 (tap)                 259.0       218.9       200.6
-Spread of the eight taps          2.4         2.3         2.4
-Group core_clk pins 0 to 3        288.2 to    241.2 to    219.3 to
-                                  290.8       243.6       221.7
+Spread of the eight taps          2.2         2.1         2.2
+Group core_clk pins 0 to 3        288.2 to    241.2 to    219.4 to
+                                  290.5       243.3       221.5
 Message bank clock pins           322.1 to    266.9 to    240.7 to
-                                  326.5       271.1       245.0
-Filter RAM clock pins             370.8 to    306.0 to    274.9 to
-                                  393.7       325.2       292.4
-Group can_clk pins 0 to 3         27.8 to     20.7 to     16.9
+                                  326.3       270.8       244.8
+Filter RAM clock pins             370.5 to    305.7 to    274.6 to
+                                  393.8       325.4       292.5
+Group can_clk pins 0 to 3         27.8 to    20.7 to     16.9
                                   28.0        20.9
 ================================  ==========  ==========  ==========
 
-Insertion and skew by kind of sink, in ps, from the finish stage. The group
-flops row is the full range of the groups' flops, each group pin's arrival
-plus the group's own tree (runs/18), and the port registers are the top's
-registers that face a group against the group's port registers:
+Insertion and skew by kind of sink, in ps, from the same finish stage. The
+group flops rows are the full range of the groups' flops, each group pin's
+arrival plus the group's own tree (runs/18), and the port registers are the
+top's registers that face a group:
 
 =====================================  ===================  ===================  ===================  ========
 Sinks                                  SS                   TT                   FF                   Limit
 =====================================  ===================  ===================  ===================  ========
-Top flops (4,724), insertion           316.4 to 403.8       251.5 to 329.2       212.7 to 292.6       350
-Top flops, skew                        87.4                 77.8                 79.9                 80
-SRAM clock pins, insertion             322.1 to 393.7       266.9 to 325.2       240.7 to 292.4       350
-Group core_clk flops, insertion        406.1 to 442.4       329.5 to 361.5       292.4 to 323.2       600
+Top flops (4,724), insertion           316.3 to 404.1       251.5 to 329.5       212.7 to 295.7       350
+Top flops, skew                        87.8                 78.0                 83.1                 80
+SRAM clock pins, insertion             322.1 to 393.8       266.9 to 325.4       240.7 to 292.5       350
+Group core_clk flops, insertion        406.1 to 442.1       329.5 to 361.2       292.5 to 323.0       600
 Group can_clk flops, insertion         140.1 to 173.1       106.9 to 136.4       89.3 to 118.0        350
-Top registers facing a group           326.1 to 392.2       258.3 to 324.4       221.9 to 292.6
+Top registers facing a group           326.0 to 394.0       259.2 to 327.4       221.9 to 295.7
 =====================================  ===================  ===================  ===================  ========
 
-The project's clock check (``make top-clocks``) reads the flat netlist and
-takes the latest sink of each kind. It puts the SRAM clock pins at up to
-392.9 ps at SS, against the finish stage's 393.7 ps, and the latest flop of
-each group at 416.6 to 419.3 ps at SS over the four groups (runs/19). The
-latter lies up to 23 ps under the late end of the sum above, and the
-difference was not traced.
+The project's clock check (``make top-clocks``) of the same layout reads the
+flat netlist and takes the latest sink of each kind. It puts the top's flops
+at 404.1 ps and the SRAM clock pins at 393.0 ps at SS, the latest flop of each
+group at 416.7 to 419.0 ps at SS, the top's skew at 87.8 ps at SS, 78.0 ps at
+TT and 82.6 ps at FF, the port registers 78.2 to 82.8 ps at SS, 76.6 to 78.7
+ps at TT and 81.9 to 84.1 ps at FF apart from the group's, and the taps 2.2,
+2.1 and 2.2 ps apart. The latest group flop lies up to 23 ps under the late
+end of the sum above, and the difference was not traced. Its worst clock slew
+at TT is 109.1 ps, which runs/21 traced to the input of the trunk's half node.
 
 The taps meet their 40 ps at every corner with room to spare, and the top's
-skew meets 80 ps at TT and FF but not at SS. The top's flops miss 350 ps by
+skew meets 80 ps at TT but not at SS or FF. The top's flops miss 350 ps by
 54 ps at SS. This is the best of the three attempts (489.3 ps in runs/14,
 438.7 ps on the global route of runs/17), and the miss stays in
-signoff/pending. The taps came 21 ps earlier on the final extraction than on
-global routing (280.0 to 282.1 ps), the top's registers 22 ps earlier.
+signoff/pending. In run 19 the taps came 21 ps earlier on the final
+extraction than on global routing (280.0 to 282.1 ps), the top's registers
+22 ps earlier.
 
 RTL freeze
 ==========

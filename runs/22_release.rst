@@ -82,3 +82,127 @@ buffers seems to mend -16.2 ps at FF while keeping the 12.3 ps at SS: the shift 
 trunk, whose delay is half wire, about 40 ps apart from SS to FF (flow/canrx/shift_hold.tcl), more than the
 group's 30 ps window. The cure lies in the group's shift-mode window or in a scan clock path at the can mux
 that scales as the trunk does; neither is built or tried.
+
+make signoff of 7a046d2
+-----------------------
+
+``make signoff`` was started in a clean clone of 1d6d34e with an empty build folder at 07:43 on the machine's
+clock. Once trial D had shown its result, that run was stopped at 08:31, while the top's supply grid was being
+built, and the clone was fast-forwarded to 7a046d2, whose only change to the flow is the reach in
+flow/canrx.mk, read only by the top's last ECO pass. ``make signoff`` was then started again in the same
+clone. make kept the group's stages and the top's synthesis and floorplan, whose inputs are the same byte for
+byte, and ran the rest. The run is therefore no build from an empty folder at 7a046d2, though every stage it
+kept has the same inputs there. The clone was fast-forwarded twice more while the top was being built, to
+1fa9812 and a6b99da, which change signoff/pending, runs/signoff.csv and this record and no input of any
+stage; the top's sign-off read the pending list of 1fa9812 and the recorded figures of trial D.
+
+The group signed off with the figures of runs/18 and runs/21::
+
+    SIGNOFF PASS canrx_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's placement and tree repeated runs/21: the route stage gave the same global-route figures
+(``rerouted slow: wns -189.6 ps``, ``repaired slow: wns 10.6 ps``). Its detailed route again ended with no
+violation. The functional ECO pass left 2 router violations, the shift pass had 2 nets without a whole global
+route and only routed again, and the last pass sized in 6 rounds, reached its 30 ps margin, put in two
+repeaters, one of them on the enable net of trial D, and routed the 2 violations' nets again, which left 2 at
+new places::
+
+    routed func slow: wns -39.4 ps, tns -2187.1 ps, hold 20.0 ps
+    sizing round 6 slow: wns 30.0 ps, tns 0.0 ps, hold 23.7 ps
+    Repeater at (226.2, 100.4) um on net24093: 40 loads 17 um from their driver
+    Router violations after the repair in func mode: 2 after at most 10 passes, left in the database
+    final slow: wns 16.1 ps, tns 0.0 ps, hold 23.8 ps
+    final fast: wns 252.2 ps, tns 0.0 ps, hold 11.5 ps
+
+The top's sign-off failed only its routing check, on those two markers::
+
+    FAIL  routing      5 of 7 items passed, 1630 s
+        fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_crossbar.u_bank_4.u_sram and
+            net24237 at 343.752 85.275 um
+        fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:u_filter_ram_2.u_sram and
+            net13503 at 308.673 98.647 um
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... cell_area_um2=5452.1 wire_length_um=9.0885e+05 power_mw=77.405 period_ns=1.111
+        setup_slack_ns=0.016125 hold_slack_ns=0.003404 timed_endpoints=27708 ...
+    SIGNOFF FAIL canrx (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, rebuilt,
+        faults
+
+Setup (+16.1 ps), hold (+3.4 ps, shift mode at FF), slew and capacitance at every corner, drc and lvs on the
+GDS, gate-level simulation, IR drop and sign-off's clock checks all pass. Each marker lies between a signal
+wire and an SRAM's obstruction, 18 nm wide, at the SRAM's edge: net24237, a BUFx16f's net from x = 248 um to
+loads at 346 to 360 um, runs along the east edge of bank 4 (x = 343.744 um) on M2, and net13503 along the
+north edge of filter RAM 2 (y = 98.640 um) on M3. The drc check, which reads the GDS where the SRAMs have no
+layout, does not see them. Starting the last pass's detailed route again from its legalized database with 20
+passes in place of 10 left 1 of the 2.
+
+The project's own checks in the same run::
+
+    clock core_clk.insertion.top SS: 404.1 ps (limit 350) FAIL
+    clock core_clk.insertion.srams SS: 393.0 ps (limit 350) FAIL
+    clock core_clk.skew.top SS: 87.8 ps (limit 80) FAIL
+    clock core_clk.skew.top FF: 82.6 ps (limit 80) FAIL
+    clock slew.func TT: 109.1 ps (limit 60) FAIL
+    clock core_clk.tap_spread SS: 2.2 ps (limit 40) PASS
+    flat canrx func SS setup: worst slack 16.1 ps, tns 0.0 ps, 0 failing endpoints PASS
+    flat canrx shift SS hold: worst slack 10.3 ps, tns 0.0 ps, 0 failing endpoints PASS
+    flat canrx shift FF hold: worst slack -14.1 ps, tns -6136.0 ps, 873 failing endpoints FAIL
+    idle_power canrx: idle 3.7959 mW is 12.77% of full load 29.7315 mW (at most 15%): PASS
+
+The scan flush of both levels, the four-state simulation, the SLVT counts, the group's clocks and idle power
+and the self-tests passed, and ``make handoff`` built the views of both levels, its hand-off constraints
+matching the flow's figures. ``make signoff`` ended with a non-zero status and printed the verdicts last::
+
+    make signoff: failed steps:
+      sh -c signoff run signoff/canrx.toml ...
+      make ... top-clocks
+      make ... flat-timing
+      top verdict: SIGNOFF FAIL canrx (not signed off): 29 passed; failed: routing; ...
+    SIGNOFF PASS canrx_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL canrx (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, rebuilt,
+        faults
+
+Release runs
+------------
+
+After ``make signoff``, both levels were judged again with the release bars, on the same build folder, at
+a6b99da (the same flow as 7a046d2; the pending list of 1fa9812). The group's release run passed; the top's
+failed on the same two markers, with every other check as in ``make signoff``::
+
+    signoff run signoff/canrx_group.toml --release
+    SIGNOFF PASS canrx_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/canrx.toml --release
+    FAIL  routing      5 of 7 items passed, 1822 s
+        fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_crossbar.u_bank_4.u_sram and
+            net24237 at 343.752 85.275 um
+        fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:u_filter_ram_2.u_sram and
+            net13503 at 308.673 98.647 um
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL canrx (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, rebuilt,
+        faults
+
+Release 1.0 is therefore not signed off at the top. Its figures are those of this section and the one above.
+
+A third run of the top's sign-off on the same build, with ``--record`` in a clone at a6b99da, wrote the
+figures of this layout to runs/signoff.csv (setup 0.016125 ns, cell area 5,452.07 um2, wire length 908,848
+um, power 77.4053 mW) in place of trial D's, and failed only on routing as above::
+
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL canrx (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt,
+        faults, record
+
+Trial E: the two nets routed again beside short obstructions
+-------------------------------------------------------------
+
+On a copy of the final database of ``make signoff``, the two nets lost their wires and were routed again, by
+hand, with a 4 um long and 0.1 um wide routing obstruction on the marker's layer outside the SRAM's edge
+at each marker, removed again after the route. The router's 10 passes left 1 marker: the one at filter RAM 2
+was gone, and net24237 ran along bank 4's edge again just past the end of its obstruction::
+
+    violation type: Metal Spacing
+        srcs: inst:u_crossbar.u_bank_4.u_sram net:net24237
+        bbox = (343.7440, 87.6600) - (343.7590, 87.6780) on Layer M2
+
+The obstruction must therefore cover the whole edge that a net runs along. A keep-out along every SRAM edge
+on M2 and M3 before the route stage, or in the last ECO pass for the nets of its violations, is not yet
+built or run.

@@ -52,10 +52,13 @@ Run   Tree                          Level                  Stage         WNS (ps
 21    5317982, clean clone          canrx_group            sign-off      +35.2      0         +11.4 (FF) 0         0      4,440        21
 21    8aa20d0, restart              canrx                  sign-off      -3.2       -3.2      +3.4 (FF)  0         0      n/a          21
 22    7a046d2, trial D              canrx                  sign-off      +24.6      0         +3.4 (FF)  0         0      n/a          22
+22    7a046d2, make signoff         canrx_group            sign-off      +35.2      0         +11.4 (FF) 0         0      4,440        22
+22    7a046d2, make signoff         canrx                  routed        -39.4      -2,187    -7.1 (FF)  0         0      n/a          22
+22    7a046d2, make signoff         canrx                  sign-off      +16.1      0         +3.4 (FF)  0         2      n/a          22
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
-5,449.52 um2 in run 19 and 5,451.53 um2 in run 22's trial D (sign-off's cell_area_um2, runs/signoff.csv).
+5,449.52 um2 in run 19 and 5,452.07 um2 in run 22 (sign-off's cell_area_um2, runs/signoff.csv).
 Run 08 was the group's first signed-off layout; the layout of 53e41b3 in run 18 is the one signed off now
 (SIGNOFF PASS at 8487986). Run 10 is the top's first full sign-off run, made before the top was routed.
 Run 11's detailed route was stopped after 12 passes, with the router's violation count at that point. Run 12's first row is the route of e15fbd7, stopped in its fourteenth pass; its
@@ -90,4 +93,7 @@ finish stage's figures. Hold in the sign-off rows is shift mode's at FF. Run 21 
 the top's detailed route was stopped by the kernel for want of memory; the top's row is the same clone's
 ``make signoff`` started again at 8aa20d0, which kept every stage before the top's route stage (runs/21).
 Run 22's trial D is the last ECO pass of 7a046d2 (a 10 um repeater reach) on runs/21's layout after its shift
-pass, and the finish stage; its sign-off row is the run with ``--record`` whose figures runs/signoff.csv holds.
+pass, and the finish stage; its sign-off row is its run with ``--record``. Run 22's other rows are ``make signoff``
+begun in a clean clone of 1d6d34e and started again at 7a046d2 with the group's and the top's first stages kept
+(runs/22); the routed row is the route stage's extraction before the ECO passes, and the sign-off row's DRC
+column the router's markers that the layout keeps, whose figures runs/signoff.csv now holds.

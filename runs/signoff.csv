@@ -6,7 +6,7 @@ canrx,bench_host_beat_gaps,0
 canrx,bench_host_first_beat_cycles,6
 canrx,bench_idle_end_ns,63469
 canrx,bench_idle_start_ns,59469
-canrx,cell_area_um2,5451.53
+canrx,cell_area_um2,5452.07
 canrx,core_area_um2,98075.2
 canrx,die_area_um2,99645.2
 canrx,excepted_endpoints,204
@@ -14,11 +14,11 @@ canrx,exceptions,19
 canrx,hold_slack_ns,0.003404
 canrx,max_delays_ns,1.666
 canrx,period_ns,1.111
-canrx,power_mw,77.4055
-canrx,setup_slack_ns,0.024578
+canrx,power_mw,77.4053
+canrx,setup_slack_ns,0.016125
 canrx,synth_cells,24034
 canrx,timed_endpoints,27708
-canrx,wire_length_um,909374
+canrx,wire_length_um,908848
 canrx_group,bench_filter_decision_cycles,23
 canrx_group,bench_full_end_ns,57858
 canrx_group,bench_full_start_ns,18008

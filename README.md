@@ -8,24 +8,26 @@ as two levels: the channel-group partition `canrx_group` (four channels), harden
 four times, and the top `canrx` with the eight 256x128 message banks, the four 64x256 filter RAMs,
 the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with its regional gates.
 
-![Top, final layout of run 19 with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
+![Top, final layout of the make signoff of 7a046d2 (runs/22) with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
 
-The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off: its layout of the
-clean build of 53e41b3, with a core_clk tree of two SLVT roots, ended SIGNOFF PASS with 28 checks passed at
-commit 8487986 (runs/18), a `make signoff` in a clean clone of 5317982 signed it off again with the same
-figures (runs/21), and every own check of the group passes. The top's last layout is that of runs/21: `make signoff` in a clean clone of
-5317982, whose top was stopped by the kernel's out-of-memory kill in detailed routing and which was started
-again in the same clone at 8aa20d0 (the group and the top's stages up to global routing kept, with the same
-inputs). Its sign-off ended SIGNOFF FAIL with 26 checks passed: setup at SS misses by 3.2 ps at one endpoint,
-37 pins at SS (44 at FF) are over the slew limit, and the routing and record checks failed on a pending row
-with nothing left under it and on the setup figure that moved from run 19's -27.6 ps. The router left no
-violation, and drc, lvs, gate-level simulation, IR drop, power, hold and sign-off's clock checks pass. The
-top's clock misses its 350 ps limit by 55 ps, its skew limit by 7 ps at SS and 4 ps at FF, and the clock slew
-limit at TT at one trunk node, and flat shift-mode hold inside the groups misses by 16.2 ps at FF. No build
-from an empty folder at one commit has yet run through sign-off with the current flow. CI (`.ci/run`, which
-runs `make ci`) passed on a clean clone of 491120b with an empty HOME and build folder; the later commits change
-records, documents and signoff/pending. Figures below name their run; every
-top figure rests on the abstract SRAM models and is an estimate.
+The design is **not signed off**. Release 1.0 is the state at the commit that holds this README: its figures
+come from the `make signoff` of 7a046d2 (runs/22), and its release runs (`signoff run ... --release`, in
+runs/22) sign off the group and fail the top. `canrx_group` is signed off: its layout, with a core_clk tree
+of two SLVT roots, ended SIGNOFF PASS at commit 8487986 (runs/18), and `make signoff` signed it off again
+with the same figures in runs/21 and runs/22, its release run included; every own check of the group passes.
+The top's layout of runs/22 ended SIGNOFF FAIL with 29 checks passed, on the routing check alone: the router
+left 2 spacing markers between signal wires and the edges of two SRAMs. Setup (+16.1 ps at SS), hold, slew
+and capacitance at every corner, drc and lvs on the GDS, gate-level simulation, IR drop, power and sign-off's
+clock checks pass. Two of the project's own checks fail on the top: the clock check (the top's flops reach
+404.1 ps at SS against 350, skew 87.8 ps at SS and 82.6 ps at FF against 80, and 109.1 ps of clock slew at
+TT at one trunk node) and flat timing (shift-mode hold inside the groups misses by 14.1 ps at FF). That
+`make signoff` is no build from an empty folder at 7a046d2: it began in a clean clone of 1d6d34e, was
+stopped 48 minutes in, while the top's supply grid was built, and was started again at 7a046d2, whose only
+change to the flow is read by the top's last ECO pass; make kept the group and the top's first stages, whose
+inputs are the same byte for byte (runs/22). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of
+491120b with an empty HOME and build folder; the later commits change the top's last ECO pass, records,
+documents and signoff/pending. Figures below name their run; every top figure rests on the abstract SRAM
+models and is an estimate.
 
 ## Targets and results
 
@@ -38,27 +40,27 @@ top figure rests on the abstract SRAM models and is an estimate.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 / 19 of 20 group | CI of 584eeb7, runs/07 |
 | Group cells at synthesis (planned 24,000) | 48,000 | 24,031 | runs/08, runs/18 |
 | Top's own cells at synthesis (planned 17,000) | 34,000 | 24,034 (sign-off's count, runs/signoff.csv); 21,544 without buffers and tie cells at the first synthesis (runs/02) | runs/13, runs/19 |
-| Group setup at SS / hold at FF, routed, both modes | 0 ps | +35.2 / +11.4 ps (sign-off) | runs/18 |
-| Group core_clk insertion from its pin (plan's share) / can_clk insertion, SS | 160 / 350 ps | 151.6 / 145.1 ps | runs/18 |
-| Group core_clk skew / can_clk skew at SS, routed | 80 ps | 33.7 / 32.8 ps | runs/18 |
-| Group clock slew at every clock pin, TT | 60 ps | 51.5 ps (`make group-clocks`) | runs/18 |
-| Group static IR drop | 1.0 % | 0.15 % | runs/18 |
-| Group idle power against full load | 15 % | 2.77 % (0.127 of 4.567 mW at TT) | runs/18 |
-| SLVT share of cells | 25 % | 5.07 % group, 4.03 % top (`make group-slvt`, `make top-slvt`) | runs/21 |
-| core_clk trunk taps matched, SS / TT / FF | 40 ps | 2.4 / 2.3 / 2.4 ps (taps at 259.0 to 261.4 ps at SS) | runs/19 |
-| core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 405.0 / 394.2 ps (`make top-clocks`); 403.8 / 392.9 ps in run 19 | runs/21, runs/19 |
-| core_clk skew within the top, SS / FF | 80 ps | 86.7 / 83.8 ps (`make top-clocks`); 87.4 / 79.9 ps in run 19 | runs/21, runs/19 |
-| core_clk insertion at group flops, SS | 600 ps | 416.6 to 419.3 ps (latest flop of each group, `make top-clocks`) | runs/19 |
-| core_clk skew within each group, SS | 80 ps | 33.7 ps (the group alone) | runs/18 |
-| Top and group port registers, SS / TT / FF | 100 ps | 78.0 to 83.0 / 77.4 to 79.8 / 81.9 to 84.3 ps | runs/19 |
-| can_clk insertion / skew per group, SS | 350 / 80 ps | 162.9 to 163.4 ps (runs/19) / 32.8 ps (the group alone, runs/18) | runs/19, runs/18 |
-| Clock slew at every clock tree pin, TT | 60 ps | 110.0 ps at the trunk's half node (run 19: 109.1 ps; 44.3 ps at the worst register) | runs/21, runs/19 |
-| Regional gate enables and their copies, setup at their own gate's clock | 0 ps | +29.4 ps at SS, +477.5 ps at FF (35 gates and copies) | runs/19 |
-| Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | -3.2 ps (1 endpoint) / +3.4 ps (shift mode, FF); run 19 -27.6 ps | runs/21, runs/19 |
-| Top flat setup at SS / hold at FF, both netlists | 0 ps | -4.7 ps functional, shift-mode hold -16.2 ps at FF inside the groups | runs/21 |
-| Top router violations / pins over the slew limit at SS | 0 | 0 / 37 (44 at FF, worst 0.346 ns at SS against 0.32) | runs/21 |
-| Top idle power against full load | 15 % | 12.77 % (3.80 of 29.73 mW at TT, standard cells) | runs/21 |
-| Top static IR drop | 2.0 % | 1.00 % (sign-off) | runs/19 |
+| Group setup at SS / hold at FF, routed, both modes | 0 ps | +35.2 / +11.4 ps (sign-off) | runs/18, runs/22 |
+| Group core_clk insertion from its pin (plan's share) / can_clk insertion, SS | 160 / 350 ps | 151.6 / 145.1 ps | runs/18, runs/22 |
+| Group core_clk skew / can_clk skew at SS, routed | 80 ps | 33.7 / 32.8 ps | runs/18, runs/22 |
+| Group clock slew at every clock pin, TT | 60 ps | 51.5 ps (`make group-clocks`) | runs/18, runs/22 |
+| Group static IR drop | 1.0 % | 0.15 % | runs/18, runs/22 |
+| Group idle power against full load | 15 % | 2.77 % (0.127 of 4.567 mW at TT) | runs/18, runs/22 |
+| SLVT share of cells | 25 % | 5.07 % group, 4.06 % top (`make group-slvt`, `make top-slvt`) | runs/22 |
+| core_clk trunk taps matched, SS / TT / FF | 40 ps | 2.2 / 2.1 / 2.2 ps (taps at 259.0 to 261.2 ps at SS) | runs/22 |
+| core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 404.1 / 393.0 ps (`make top-clocks`); 405.0 / 394.2 ps in runs/21 | runs/22 |
+| core_clk skew within the top, SS / FF | 80 ps | 87.8 / 82.6 ps (`make top-clocks`); 86.7 / 83.8 ps in runs/21 | runs/22 |
+| core_clk insertion at group flops, SS | 600 ps | 416.7 to 419.0 ps (latest flop of each group, `make top-clocks`) | runs/22 |
+| core_clk skew within each group, SS | 80 ps | 33.7 ps (`make top-clocks`, and the group alone) | runs/22, runs/18 |
+| Top and group port registers, SS / TT / FF | 100 ps | 78.2 to 82.8 / 76.6 to 78.7 / 81.9 to 84.1 ps | runs/22 |
+| can_clk insertion / skew per group, SS | 350 / 80 ps | 162.9 to 163.4 / 32.8 ps (`make top-clocks`) | runs/22 |
+| Clock slew at every clock tree pin, TT | 60 ps | 109.1 ps (runs/21 traced 110.0 ps to the trunk's half node; 44.3 ps at the worst register) | runs/22, runs/21 |
+| Regional gate enables and their copies, setup at their own gate's clock | 0 ps | +46.4 ps at SS, +481.8 ps at FF (35 gates and copies, finish stage) | runs/22 |
+| Top setup at SS / hold, routed, both modes (sign-off) | 0 ps | +16.1 / +3.4 ps (shift mode, FF); runs/21 -3.2 ps | runs/22 |
+| Top flat setup at SS / hold at FF, both netlists | 0 ps | +16.1 ps functional, shift-mode hold -14.1 ps at FF inside the groups | runs/22 |
+| Top router violations / pins over the slew limit, every corner | 0 | 2 (spacing to two SRAMs' edges) / 0 (worst 0.316 ns at SS against 0.32) | runs/22 |
+| Top idle power against full load | 15 % | 12.77 % (3.80 of 29.73 mW at TT, standard cells) | runs/22 |
+| Top static IR drop | 2.0 % | 1.01 % (sign-off) | runs/22 |
 
 ## Status
 
@@ -68,34 +70,36 @@ and the self-checking testbench, constraints for the func and shift modes of bot
 group: scan, clock trees, routing, hold and setup repair on the routed database, GDS, views for the top
 (LEF, and Liberty at SS, TT and FF, each corner in a session of its own), its hand-off folder (`make
 group-handoff` of the layout of 53e41b3 after f359d73, with both modes' constraints resolved and checked with
-the sign-off installation hidden, runs/18), and its sign-off (SIGNOFF PASS, recorded in runs/signoff.csv). The
-project's own checks exist at both levels, each with a self-test that fails on a bad input: scan flush of
-every chain, four-state simulation, SLVT share, clock insertion, skew, tap matching and slew at every corner,
-flat timing across the hierarchy, and idle power by clock domain. The top's sign-off passes lock, size,
-design, structure, equivalence, bench, gate-level simulation of both netlists, coverage, the RTL checks,
-crossings, placement, macros, grid, power, parasitics, corners, mutants, constraints, exceptions, sdc, IR
-drop, levels and goals on run 19, and its own scan flush, SLVT count and idle power pass there. The RTL is
-frozen at commit 274a552.
+the sign-off installation hidden, runs/18, built again in runs/22), and its sign-off (SIGNOFF PASS, also
+with `--release`, recorded in runs/signoff.csv). The project's own checks exist at both levels, each with a
+self-test that fails on a bad input: scan flush of every chain, four-state simulation, SLVT share, clock
+insertion, skew, tap matching and slew at every corner, flat timing across the hierarchy, and idle power by
+clock domain. On the top's layout of runs/22, sign-off passes every check but routing, among them setup, hold,
+slew and capacitance at every corner, drc, lvs, gate-level simulation of both netlists, IR drop and power, and
+the project's own scan flush, SLVT count and idle power pass; `make handoff` built the views of both levels (7a046d2)
+from that layout. The RTL is frozen at commit 274a552.
 
 Open, each with its row in signoff/pending, or its item below:
 
+- Two router markers on the top (canrx:routing): net24237 on M2 along the east edge of bank 4 and net13503 on
+  M3 along the north edge of filter RAM 2 lie within spacing of the SRAMs' obstructions (runs/22). The last
+  ECO pass routed both nets again and its 10 passes left them at new places on the same edges; 20 passes left
+  one. The drc check on the GDS, where the SRAMs have no layout, does not see them.
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
-  first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/21, 403.8 ps in
-  run 19 and 405.0 ps in runs/21).
+  first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
+  run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
   The trunk from the southwest pin reaches its taps at about 260 ps on routed wires, and a register behind a
-  gate, a buffer and a leaf lands about 100 ps later (doc/plan.rst, section Core clock trunk). The skew (86.7
-  ps at SS, 83.8 ps at FF in runs/21) goes with it.
-- The clock slew at TT is 110.0 ps (runs/21) at the input of the trunk's half node, which the center node
-  drives over 116 um without a repeater.
-- Top setup at SS misses by 3.2 ps at one endpoint (runs/21). The last ECO pass sizes in rounds and reads the
-  extraction again after each, since the global-route estimate overstated a sizing round's gain about
-  threefold (runs/20), but its rounds levelled off at +4.5 ps and the route of the moved cells took 8 ps.
-- 37 pins at SS, 36 at TT and 44 at FF over the slew limit (worst 0.346 ns at SS, 0.380 ns at FF), led by the
-  loads of a crossbar input's 87-load enable net. The ECO passes after the first cannot run `repair_design`,
-  since their global route misses pins of some nets.
-- Flat shift-mode hold inside the groups, -16.2 ps at FF in runs/21 (-61.4 ps in runs/14), where the scan clock
-  reaches the group's two clock pins further apart than the group's 30 ps window.
-- `make signoff` of the current flow from an empty build folder, the `--record` run and the release runs.
+  gate, a buffer and a leaf lands about 100 ps later (doc/plan.rst, section Core clock trunk). The skew (87.8
+  ps at SS, 82.6 ps at FF in runs/22) goes with it.
+- The clock slew at TT is 109.1 ps (runs/22), which runs/21 traced to the input of the trunk's half node,
+  driven by the center node over 116 um without a repeater.
+- Flat shift-mode hold inside the groups, -14.1 ps at FF in runs/22 (-16.2 ps in runs/21, -61.4 ps in
+  runs/14), from can_clk to core_clk registers, where the scan clock reaches the group's two clock pins
+  further apart than the group's 30 ps window. Buffers at the can mux scale with corner apart from the trunk,
+  so the cure lies in the group's shift-mode window or in a scan clock path that scales as the trunk does
+  (runs/22).
+- A `make signoff` of the release flow from an empty build folder: that of runs/22 kept the group's and the
+  top's first stages from a run of 1d6d34e with the same inputs.
 
 Noted, with no check or limit on it: in the idle trial of runs/10, on placement-estimated wires, the group's
 gate stayed open for 84 % of the full-load window, since the store's `busy` spans each frame.
