@@ -308,7 +308,7 @@ two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), and
 ``make signoff`` signed it off again with the same figures in runs/21 and
 runs/22, where its release run (``--release``) passed too; the project's own
 checks of the group pass on it. The top is not signed off. Its layout from the
-``make signoff`` of 7a046d2 (runs/22), from which the views of release 1.0
+``make signoff`` of 7a046d2 (runs/22), from which the hand-off views
 come, ended SIGNOFF FAIL with 29 checks passed and these misses:
 
 - The routing check finds 2 of the router's spacing markers, each between a

@@ -181,7 +181,8 @@ failed on the same two markers, with every other check as in ``make signoff``::
     SIGNOFF FAIL canrx (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, rebuilt,
         faults
 
-Release 1.0 is therefore not signed off at the top. Its figures are those of this section and the one above.
+Release 1.0 is therefore not made: the top fails its release bars. The figures of this section and the one
+above are those that the README gives.
 
 A third run of the top's sign-off on the same build, with ``--record`` in a clone at a6b99da, wrote the
 figures of this layout to runs/signoff.csv (setup 0.016125 ns, cell area 5,452.07 um2, wire length 908,848

@@ -10,9 +10,9 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 
 ![Top, final layout of the make signoff of 7a046d2 (runs/22) with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
 
-The design is **not signed off**. Release 1.0 is the state at the commit that holds this README: its figures
-come from the `make signoff` of 7a046d2 (runs/22), and its release runs (`signoff run ... --release`, in
-runs/22) sign off the group and fail the top. `canrx_group` is signed off: its layout, with a core_clk tree
+The design is **not signed off**, and release 1.0 is not made: the release runs (`signoff run ... --release`,
+runs/22) on the layout of the `make signoff` of 7a046d2, from which the figures below come, sign off the group
+and fail the top. `canrx_group` is signed off: its layout, with a core_clk tree
 of two SLVT roots, ended SIGNOFF PASS at commit 8487986 (runs/18), and `make signoff` signed it off again
 with the same figures in runs/21 and runs/22, its release run included; every own check of the group passes.
 The top's layout of runs/22 ended SIGNOFF FAIL with 29 checks passed, on the routing check alone: the router
