@@ -196,7 +196,7 @@ Trial E: the two nets routed again beside short obstructions
 -------------------------------------------------------------
 
 On a copy of the final database of ``make signoff``, the two nets lost their wires and were routed again, by
-hand, with a 4 um long and 0.1 um wide routing obstruction on the marker's layer outside the SRAM's edge
+hand (runs/22_reroute_trial.tcl), with a 4 um long and 0.1 um wide routing obstruction on the marker's layer outside the SRAM's edge
 at each marker, removed again after the route. The router's 10 passes left 1 marker: the one at filter RAM 2
 was gone, and net24237 ran along bank 4's edge again just past the end of its obstruction::
 
@@ -204,6 +204,20 @@ was gone, and net24237 ran along bank 4's edge again just past the end of its ob
         srcs: inst:u_crossbar.u_bank_4.u_sram net:net24237
         bbox = (343.7440, 87.6600) - (343.7590, 87.6780) on Layer M2
 
-The obstruction must therefore cover the whole edge that a net runs along. A keep-out along every SRAM edge
-on M2 and M3 before the route stage, or in the last ECO pass for the nets of its violations, is not yet
-built or run.
+Trial F: the same with obstructions along the whole edge
+---------------------------------------------------------
+
+The same script with each obstruction 0.1 um wide along the whole SRAM edge nearest its marker (filter RAM
+2's north edge on M3, 33.3 um; bank 4's east edge on M2, 84.0 um) left no router violation after 10 passes,
+and sign-off's routing check of that database (``--only routing``, with the other files of the ``make
+signoff`` build) passed all 6 of its items; it failed only on the pending row canrx:routing, which that
+check then has nothing under::
+
+    FAIL  routing      6 of 7 items passed, 275 s
+        fail pending/*: nothing fails under the pending row canrx:routing: remove the row
+    figures: wire_length_um=9.0888e+05
+
+Timing, slew and the other checks were not run on that database. Both trials were run by hand on scratch
+copies and are not in the flow: the step, obstructions along the whole SRAM edge beside each of the last
+pass's violations while their nets are routed again, still has to become a scripted stage and go through
+``make signoff``.

@@ -25,8 +25,7 @@ TT at one trunk node) and flat timing (shift-mode hold inside the groups misses 
 stopped 48 minutes in, while the top's supply grid was built, and was started again at 7a046d2, whose only
 change to the flow is read by the top's last ECO pass; make kept the group and the top's first stages, whose
 inputs are the same byte for byte (runs/22). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of
-491120b with an empty HOME and build folder; the later commits change the top's last ECO pass, records,
-documents and signoff/pending. Figures below name their run; every top figure rests on the abstract SRAM
+7464a49 with an empty HOME and build folder; the later commits change records and documents. Figures below name their run; every top figure rests on the abstract SRAM
 models and is an estimate.
 
 ## Targets and results
@@ -84,7 +83,9 @@ Open, each with its row in signoff/pending, or its item below:
 - Two router markers on the top (canrx:routing): net24237 on M2 along the east edge of bank 4 and net13503 on
   M3 along the north edge of filter RAM 2 lie within spacing of the SRAMs' obstructions (runs/22). The last
   ECO pass routed both nets again and its 10 passes left them at new places on the same edges; 20 passes left
-  one. The drc check on the GDS, where the SRAMs have no layout, does not see them.
+  one. The drc check on the GDS, where the SRAMs have no layout, does not see them. On a scratch copy of the
+  final database, the two nets routed again beside routing obstructions along the whole SRAM edge left no
+  marker, and sign-off's routing check passed (runs/22, trial F); that step is not yet a stage of the flow.
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
   run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
