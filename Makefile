@@ -273,8 +273,8 @@ top-route-picture:
 	convert $(BUILD)/canrx/reports/route.png -resize 1100x -strip -colors 64 runs/canrx_route.png
 
 # ---------------------------------------------------------------------------------------------------------------
-# Project checks beside sign-off: scan shift, four-state simulation and SLVT share, each with a self-test on a bad
-# input from tests/cases that must fail
+# Project checks beside sign-off: scan shift, four-state simulation and SLVT share here, clock trees, flat timing
+# and idle power in scripts/*/rules.mk, each with a self-test on a bad input from tests/cases that must fail
 CHECKS := $(BUILD)/checks
 SLVT_LIMIT_PCT := 25
 
@@ -332,7 +332,9 @@ xcheck:
 # Self-tests
 # The scan check must fail the chain whose middle flop has its scan enable tied low and pass the other, the
 # four-state check must find the core_clk outputs unknown without a core reset, and the SLVT check must fail a
-# netlist of 75% SLVT.
+# netlist of 75% SLVT. The clock and flat timing checks add their self-tests to checks-selftest from their own
+# rules (scripts/clock_tree, scripts/flat_timing); the idle power check has idle-power-selftest
+# (scripts/idle_power).
 .PHONY: checks-selftest scan-shift-selftest xcheck-selftest slvt-selftest
 checks-selftest: scan-shift-selftest xcheck-selftest slvt-selftest
 

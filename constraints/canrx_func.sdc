@@ -134,6 +134,7 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n can_rst_n_*}]
 # Each group's wake leaves a can_clk register for the gate control's synchronizer. The group's timing model
 # launches wake from its can_clk pin, so the can_clk to core_clk bound above covers the whole path, the group's
 # half of it included. A bound from the wake pin itself would restart the path there, unclocked and without the
-# group's delay. The can reset pin takes the raw pin, and the group bounds its own part to half a core period.
+# group's delay. The can reset pin takes the raw pin: the top's part of the path, to the group's pin, is bounded to
+# half a core period here, and the group bounds its own part from the pin in its own constraints.
 set_max_delay 555 -ignore_clock_latency -to [get_pins u_group_*/can_rst_n]
 set_false_path -hold -to [get_pins u_group_*/can_rst_n]

@@ -7,9 +7,12 @@ create_clock -name scan_clk_can -period 10000 [get_ports can_clk]
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk_core scan_clk_can}]
 set_clock_uncertainty -hold 10 [get_clocks {scan_clk_core scan_clk_can}]
 
-# The top balances scan_clk at the two pins by the sum of the gaps at SS and FF, which leaves the can_clk pin up to
-# 28 ps late at SS and up to 25 ps early at FF. Hold between the two clocks therefore keeps 30 ps more.
-set_clock_uncertainty -hold 40 -from [get_clocks scan_clk_can] -to [get_clocks scan_clk_core]
+# The top balances scan_clk at the two pins by the sum of the gaps at SS and FF, but the can_clk pin's path (test
+# mux and buffers) scales with corner apart from the core_clk trunk, so the pin comes late at SS and early at FF.
+# With 30 ps more hold in both directions, flat timing of the top of 7a046d2 (runs/22) missed shift-mode hold
+# from can_clk to core_clk registers at FF by 14.1 ps at 873 endpoints, and kept 10.3 ps at SS in the other
+# direction. Hold from can_clk to core_clk therefore keeps 55 ps more, and from core_clk to can_clk 30 ps more.
+set_clock_uncertainty -hold 65 -from [get_clocks scan_clk_can] -to [get_clocks scan_clk_core]
 set_clock_uncertainty -hold 40 -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_can]
 
 # On-chip variation

@@ -49,6 +49,7 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n 
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n can_rst_n_*}]
 
 # Group reset pins
-# Each group takes its raw can reset pin and bounds its own part of the path to half a core period.
+# Each group takes its raw can reset pin. The top's part of the path, to the group's pin, is bounded to half a
+# core period here, and the group bounds its own part from the pin in its own constraints.
 set_max_delay 555 -ignore_clock_latency -to [get_pins u_group_*/can_rst_n]
 set_false_path -hold -to [get_pins u_group_*/can_rst_n]

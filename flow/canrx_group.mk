@@ -66,7 +66,8 @@ canrx_group.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE
   SETUP_MARGIN=10 HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-5 $(canrx_group.fill) $(canrx_group.shift_budgets)
 
 # Setup and hold on the extracted route, functional mode then shift mode, repaired where short of 10 ps of setup
-# or 12 ps of hold. Sign-off read the group's setup 2 ps and hold 8 ps worse than these figures.
+# or 12 ps of hold. In runs/22 sign-off read the routed group's slack within 1 ps of the final report's (setup
+# 35.2 against 35.9 ps at SS, hold 21.9 ps at SS in both).
 canrx_group.eco = SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 $(canrx_group.fill) \
   $(canrx_group.shift_budgets)
 canrx_group.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx_group.eco)

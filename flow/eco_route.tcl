@@ -79,8 +79,20 @@ if {$passes eq ""} {
     error "detailed route left $violations violations"
   }
 } else {
-  puts "Router violations after the repair in $mode mode: $violations after at most $passes passes, left in the\
+  puts "Router violations after the repair in $mode mode: $violations after the pass numbered $passes, left in the\
     database"
+}
+
+# Violations at a macro's edge
+# Where ECO_EDGE_STRIP sets a width in um and violations are left, the nets named in them are routed again in a
+# session of their own (flow/eco_strips.tcl), which writes the pass's files in place of this one.
+if {$passes ne "" && $violations > 0 && [info exists ::env(ECO_EDGE_STRIP)] && $::env(ECO_EDGE_STRIP) ne ""} {
+  file copy -force $out/reports/eco_${pass}_drc.rpt $out/reports/eco_${pass}_first_drc.rpt
+  write_db $out/eco_${pass}_routed.odb
+  set ::env(ECO_ROUTED) $out/eco_${pass}_routed.odb
+  flush stdout
+  exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_strips.tcl >@ stdout 2>@ stderr
+  exit 0
 }
 
 source flow/eco_write.tcl

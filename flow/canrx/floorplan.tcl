@@ -9,10 +9,10 @@
 #   north strip    4.86 um  link buffers and can_clk test muxes, 1.08 um of it margin
 #   die          182.25 um  667 rows of core
 # Widths: the groups stand on a 0.432 um grid (sites of 0.054 um and M5 tracks of 0.048 um) and step by the
-# first multiple of it that leaves 10 um between them, 268 x 0.432 = 115.776 um with 10.26 um between groups,
-# inside the 12 um limit. The row of groups spans 3 x 115.776 + 105.516 = 452.84 um. At 3:1 the 182.25 um
-# height gives 546.75 um (10,125 sites), which leaves 47.09 um at the west end for the register port bridge,
-# the clock root and the test muxes, and 46.82 um at the east end. The die is 546.75 x 182.25 um, 3.0:1 and
+# first multiple of it that leaves 10 um between them, 268 x 0.432 = 115.776 um, so the groups of 105.678 um
+# stand 10.10 um apart, inside the 12 um limit. The row of groups spans 3 x 115.776 + 105.678 = 453.01 um. At 3:1
+# the 182.25 um height gives 546.75 um (10,125 sites), which leaves 47.09 um at the west end for the register
+# port bridge, the clock root and the test muxes, and 46.66 um at the east end. The die is 546.75 x 182.25 um, 3.0:1 and
 # 99,643 um2. The same stack held the group of 102.762 x 69.390 um at INGEST_DEPTH = 16 in 540.0 x 180.09 um.
 # Everything below is placed from the abstract's own size, so the script follows the group as it changes and
 # stops where a group no longer fits these zones.

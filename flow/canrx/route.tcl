@@ -2,8 +2,8 @@
 # passes
 # Up to the detailed route this is the shared flow/route.tcl. The top's detailed route had not converged after
 # 12 passes at a placement density of 0.60, nor after 9 at 0.45 (1,845 violations, falling about 4 % a pass), so
-# the router stops after ROUTE_PASSES passes here, writes a report of the violations after each pass, and the
-# stage writes the routed database with the violations that are left. They are counted in the log and in
+# the router stops here after the pass numbered ROUTE_PASSES, counting from 0, writes a report of the violations
+# after each pass, and the stage writes the routed database with the violations that are left. They are counted in the log and in
 # reports/route_drc.rpt, and sign-off's drc check and the layout's DRC deck judge the GDS that follows.
 set start shift_hold.odb
 source flow/load_corners.tcl
@@ -98,7 +98,8 @@ detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 \
 set report [open $out/reports/route_drc.rpt]
 set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
 close $report
-puts "Router violations: $violations after at most $::env(ROUTE_PASSES) passes, left in the routed database"
+puts "Router violations: $violations after the pass numbered $::env(ROUTE_PASSES), counting from 0, left in the routed\
+  database"
 write_db $out/route.odb
 
 # Extracted parasitics for the hold check that follows
