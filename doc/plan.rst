@@ -647,6 +647,16 @@ group and 2.0% to the top, since the drops of the two levels add up to the 3%
 limit. The analysis assumes 4 mW for each message bank and 3 mW for each filter
 RAM, 44 mW in all; these are estimates because the SRAM models are abstract.
 
+The top's detailed routes stop after a set number of passes, and the last ECO
+pass of runs/22 left two spacing violations, each between a signal wire on M2
+or M3 and an SRAM's obstruction at the SRAM's edge. Routed again from scratch,
+or for 20 passes, such nets came back beside the same edge. The last ECO pass
+therefore routes the nets of any violation it leaves once more, in a session
+of its own, with a 0.1 um routing obstruction along the whole of each touched
+macro edge on the violation's layer, and removes the obstructions afterwards
+(flow/eco_strips.tcl). On a scratch copy of runs/22's final database this left
+no violation, and sign-off's routing check passed (runs/22, trial F).
+
 Group port budgets
 ==================
 

@@ -11,11 +11,17 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Room at pins without access
 # Each cell that an earlier start found without pin access moves aside by legalization from a spot a few sites
-# over, and its nets lose their wires, with those of every net that ends within a micron of it. The global route
-# is then taken again for their guides.
+# over, and its nets lose their wires, with those of every net that ends within a micron of it and of every cell
+# that legalization moves. The global route is then taken again for their guides. Without the moved cells, the
+# group of fae1f78 came out of two such starts with three nets whose wires missed the pins of cells that
+# legalization had shifted, which its views' parasitic annotation found.
 if {[llength $::env(ECO_BLOCKED)]} {
   remove_fillers
   set cleared {}
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
   foreach name $::env(ECO_BLOCKED) {
     set inst [$block findInst $name]
     set box [$inst getBBox]
@@ -38,6 +44,18 @@ if {[llength $::env(ECO_BLOCKED)]} {
     $inst setLocation [expr {$x - 4 * [[$inst getMaster] getWidth] / 5}] $y
   }
   detailed_placement
+  set shifted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    incr shifted
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set cleared $net 1
+      }
+    }
+  }
+  puts "Cells moved by legalization beside the blocked pins: $shifted"
   foreach net [dict keys $cleared] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
