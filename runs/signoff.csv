@@ -26,16 +26,16 @@ canrx_group,bench_host_beat_gaps,0
 canrx_group,bench_host_first_beat_cycles,6
 canrx_group,bench_idle_end_ns,63469
 canrx_group,bench_idle_start_ns,59469
-canrx_group,cell_area_um2,4440.13
+canrx_group,cell_area_um2,4477.24
 canrx_group,core_area_um2,7183.11
 canrx_group,die_area_um2,7561.26
 canrx_group,excepted_endpoints,880
 canrx_group,exceptions,14
-canrx_group,hold_slack_ns,0.011369
+canrx_group,hold_slack_ns,0.010891
 canrx_group,max_delays_ns,1.666
 canrx_group,period_ns,1.111
-canrx_group,power_mw,2.78378
-canrx_group,setup_slack_ns,0.035221
+canrx_group,power_mw,2.78469
+canrx_group,setup_slack_ns,0.004067
 canrx_group,synth_cells,24031
 canrx_group,timed_endpoints,26582
-canrx_group,wire_length_um,179987
+canrx_group,wire_length_um,180446
