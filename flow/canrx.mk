@@ -120,7 +120,9 @@ canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO
   ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=10 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt ECO_EDGE_STRIP=0.1 \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
   ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
-canrx.eco_setup.sources = flow/eco_route.tcl flow/eco_strips.tcl flow/eco_write.tcl
+# The pass runs flow/canrx/eco.tcl through flow/canrx/eco_setup.tcl, which leaves pin swaps out of its setup
+# repair while nets are held.
+canrx.eco_setup.sources = flow/canrx/eco.tcl flow/eco_route.tcl flow/eco_strips.tcl flow/eco_write.tcl
 canrx.eco_setup.products = final.odb final.spef final.def final.v
 
 # Final figures, with the trunk's taps at each corner
