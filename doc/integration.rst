@@ -91,28 +91,33 @@ For these budgets to hold, the chip's registers on the other side of each
 interface must see their clock edge when the block's port registers do. The
 chip's clock tree therefore balances them to the block's clock pin plus the
 latency below. For example, a host register that captures ``axi_rdata`` must
-be clocked 358.7 ps at SS after the edge at the block's ``core_clk`` pin; if
+be clocked 396.9 ps at SS after the edge at the block's ``core_clk`` pin; if
 it is clocked 50 ps earlier, the host has 50 ps less than its 450 ps.
 
-=============  ==============================  ============  ===============  ===============
-Clock          Reference in the block          SS            TT               FF
-=============  ==============================  ============  ===============  ===============
-``core_clk``   Mean arrival at the top's 535   358.7 ps      291.0 ps         257.8 ps
-               port registers
-``cfg_clk``    Mean arrival at the register    78.9 ps       61.6 ps          52.8 ps
-               port bridge's 81 port
-               registers
-``can_clk_p``  Group p's ``can_clk`` pin       27.8 to       20.7 to          16.9 ps
-               inside the top                  28.0 ps       20.9 ps
-=============  ==============================  ============  ===============  ===============
+=============  =========================================  ==============  ==============
+Clock          Reference pin in the block                 SS, late        FF, early
+=============  =========================================  ==============  ==============
+``core_clk``   u_crossbar.bank_port[6].data[67] (SS),     396.9 ps        233.1 ps
+               u_crossbar.pair_read[1].data_q[26] (FF)
+``cfg_clk``    reg_rdata[11]                              85.4 ps         47.3 ps
+``can_clk_p``  Group p's ``can_clk`` pin inside the top   29.3 to 29.5    16.0 ps
+                                                          ps
+=============  =========================================  ==============  ==============
 
-The figures are sign-off's and the finish stage's on the top of run 19
-(runs/19). There the top's port registers lie within 23.8 ps of that mean at
-SS, 28.5 ps at TT and 35.9 ps at FF, which the chip must count as skew on top
-of its own. The top has no can_clk register, so the link budgets count
+The figures are those of the top's hand-off constraints of the ``make
+signoff`` of 7a046d2 (runs/22), which state them in their header: the mean
+clock arrival of the routed top as sign-off's procedures take it, at the
+reference register clock pin that they choose, late at SS for the maximum
+budgets and early at FF for the minimum ones. The budgets are timed at those
+two corners only, so no TT figure is given. The finish stage of the same run
+puts all 4,740 core_clk registers of the top, the SRAM clock pins and group
+pins among them, at 288.2 to 404.1 ps at SS (mean 358.7 ps) and 212.7 to
+295.7 ps at FF; the spread about the reference, which the chip must count as
+skew on top of its own, is the top's skew in the plan (section Trunk
+measurements). The top has no can_clk register, so the link budgets count
 from the groups' clock pins, and the groups' timing models carry the rest of
-their trees. The hand-off constraints (below) state in their header the
-reference pin and arrival of every clock in the build that they came from.
+their trees. A new build's hand-off constraints state their own figures in
+their header.
 
 Hand-off constraints
 --------------------
@@ -303,19 +308,24 @@ power split by clock domain in the plan (section Power).
 What is not signed off
 ======================
 
-The group is signed off. Its layout of the clean build of 53e41b3, with the
-two-root core_clk tree, ended SIGNOFF PASS at commit 8487986 (runs/18), and
-``make signoff`` signed it off again with the same figures in runs/21 and
-runs/22, where its release run (``--release``) passed too; the project's own
-checks of the group pass on it. The top is not signed off. Its layout from the
-``make signoff`` of 7a046d2 (runs/22), from which the hand-off views
-come, ended SIGNOFF FAIL with 29 checks passed and these misses:
+The group is signed off. The ``make signoff`` of c9e9995 (runs/23) built it
+from an empty folder with a wider shift-mode hold window between its two clock
+pins and signed it off (SIGNOFF PASS, setup +4.1 ps at SS, hold +10.9 ps at
+FF); the project's own checks of the group pass on it. Its release run
+(``--release``) last passed in runs/22, on the group before that change. The
+top is not signed off, and the top of runs/23 was not built: its last ECO pass
+stopped OpenROAD (runs/23). The top's latest layout is that of the
+``make signoff`` of 7a046d2 (runs/22), from which the top's hand-off views and
+the figures in this document come, on the group of runs/22. It ended SIGNOFF
+FAIL with 29 checks passed and these misses:
 
 - The routing check finds 2 of the router's spacing markers, each between a
   signal wire and an SRAM's obstruction: net24237 on M2 along the east edge
   of message bank 4 (x = 343.744 um) and net13503 on M3 along the north edge
   of filter RAM 2 (y = 98.640 um). The GDS holds no SRAM layout, so the chip's
-  DRC with the real SRAMs decides whether they are errors there.
+  DRC with the real SRAMs decides whether they are errors there. The flow's
+  last ECO pass now routes such nets again beside strips along the SRAM
+  edges (runs/23).
 - The project's clock check: the top's flops reach 404.1 ps at SS against
   350 ps, with 87.8 ps of skew at SS and 82.6 ps at FF against 80 ps, and the
   clock slew is 109.1 ps at TT against 60 ps at one trunk node.

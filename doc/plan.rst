@@ -498,10 +498,13 @@ two clock pins further apart than the group's 30 ps window, and flat
 shift-mode hold inside the groups fails by 14.2 ps at FF at 877 endpoints
 (runs/19); on that of the ``make signoff`` of 7a046d2 by 14.1 ps at 873
 (runs/22), while the opposite crossing has only 10.3 ps at SS. By reasoning,
-not a run, more buffers at the can mux would trade the one for the other, so
-the cure lies in the group's shift-mode window or in a scan clock path at the can mux that scales
-with corner as the trunk does (runs/22). The miss is open, under the
-flat-timing row of signoff/pending.
+not a run, more buffers at the can mux would trade the one for the other. The
+group's shift-mode constraints therefore keep 55 ps more hold from the can_clk
+pin's scan clock to the core_clk pin's, and 30 ps more the other way as
+before, so that the group's own hold repair covers the skew that the top
+leaves (runs/23: 615 hold buffers before routing against 226, setup at SS down
+from 35.2 to 4.1 ps). No top has been built on that group yet, so the miss is
+open, under the flat-timing row of signoff/pending.
 scan_clk is held low in functional mode, so the buffers do not switch there.
 The insertion and skew limits apply in functional mode, from each clock's own
 pin.

@@ -55,6 +55,9 @@ Run   Tree                          Level                  Stage         WNS (ps
 22    7a046d2, make signoff         canrx_group            sign-off      +35.2      0         +11.4 (FF) 0         0      4,440        22
 22    7a046d2, make signoff         canrx                  routed        -39.4      -2,187    -7.1 (FF)  0         0      n/a          22
 22    7a046d2, make signoff         canrx                  sign-off      +16.1      0         +3.4 (FF)  0         2      n/a          22
+23    11cbeda, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        23
+23    c9e9995, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        23
+23    c9e9995, make signoff         canrx                  routed        -53.8      -5,219    -6.9 (FF)  0         11     n/a          23
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
@@ -97,3 +100,8 @@ pass, and the finish stage; its sign-off row is its run with ``--record``. Run 2
 begun in a clean clone of 1d6d34e and started again at 7a046d2 with the group's and the top's first stages kept
 (runs/22); the routed row is the route stage's extraction before the ECO passes, and the sign-off row's DRC
 column the router's markers that the layout keeps, whose figures runs/signoff.csv now holds.
+Run 23's rows are ``make signoff`` begun in a clean clone of 11cbeda with an empty build folder, where the
+group failed sign-off's record check alone (setup 4.1 ps against the recorded 35.2 ps), and the same clone
+started again at c9e9995 after the group's ``--record`` run, with the group's stages and the top's stages up to
+the shift-mode stage kept. The top's last ECO pass stopped on ODB-0373 and the top was not built; its routed
+row is the route stage's extraction, with the route stage's 11 violations in the DRC column (runs/23).

@@ -10,23 +10,27 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 
 ![Top, final layout of the make signoff of 7a046d2 (runs/22) with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
 
-The design is **not signed off**, and release 1.0 is not made: the release runs (`signoff run ... --release`,
-runs/22) on the layout of the `make signoff` of 7a046d2, from which the figures below come, sign off the group
-and fail the top. `canrx_group` is signed off: its layout, with a core_clk tree
-of two SLVT roots, ended SIGNOFF PASS at commit 8487986 (runs/18), and `make signoff` signed it off again
-with the same figures in runs/21 and runs/22, its release run included; every own check of the group passes.
-The top's layout of runs/22 ended SIGNOFF FAIL with 29 checks passed, on the routing check alone: the router
-left 2 spacing markers between signal wires and the edges of two SRAMs. Setup (+16.1 ps at SS), hold, slew
-and capacitance at every corner, drc and lvs on the GDS, gate-level simulation, IR drop, power and sign-off's
-clock checks pass. Two of the project's own checks fail on the top: the clock check (the top's flops reach
-404.1 ps at SS against 350, skew 87.8 ps at SS and 82.6 ps at FF against 80, and 109.1 ps of clock slew at
-TT at one trunk node) and flat timing (shift-mode hold inside the groups misses by 14.1 ps at FF). That
-`make signoff` is no build from an empty folder at 7a046d2: it began in a clean clone of 1d6d34e, was
-stopped 48 minutes in, while the top's supply grid was built, and was started again at 7a046d2, whose only
-change to the flow is read by the top's last ECO pass; make kept the group and the top's first stages, whose
-inputs are the same byte for byte (runs/22). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of
-7464a49 with an empty HOME and build folder; the later commits change records and documents. Figures below name their run; every top figure rests on the abstract SRAM
-models and is an estimate.
+The design is **not signed off**, and release 1.0 is not made. The last `make signoff` (runs/23) began in a
+clean clone of 11cbeda with an empty build folder and was started again in the same folder at c9e9995, which
+changes only runs/signoff.csv: the group's sign-off had failed its record check alone, since a wider shift-mode
+hold window moved its setup from 35.2 to 4.1 ps, and a `--record` run wrote the new figures. `canrx_group` is
+signed off there (SIGNOFF PASS, 28 passed: setup +4.1 ps at SS, hold +10.9 ps at FF), and every own check of
+the group passes. The top was not built: its last ECO pass stopped OpenROAD (ODB-0373, a pin swap onto a net
+that the pass holds), so the top had no sign-off, own checks or hand-off in that run. c7f2399 leaves pin swaps
+out of that pass while nets are held; no top has been built with it yet.
+
+The top's figures below therefore still come from the `make signoff` of 7a046d2 (runs/22), whose top ended
+SIGNOFF FAIL with 29 checks passed, on the routing check alone (2 router spacing markers at SRAM edges), with
+the group of before the wider window. Setup (+16.1 ps at SS), hold, slew and capacitance at every corner, drc
+and lvs on the GDS, gate-level simulation, IR drop, power and sign-off's clock checks passed there. Two of the
+project's own checks failed on that top: the clock check (404.1 ps at the top's flops at SS against 350, skew
+87.8 ps at SS and 82.6 ps at FF against 80, 109.1 ps of clock slew at TT at one trunk node) and flat timing
+(shift-mode hold inside the groups missed by 14.1 ps at FF, the miss that the wider group window is for). The
+top's last ECO pass now routes the nets of any violation it leaves again beside strips along the SRAM edges
+(flow/eco_strips.tcl), which cleared runs/22's two markers on a copy of its database (runs/22 trial F,
+runs/23). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of c7f2399 with an empty HOME and build
+folder (exit 0); the later commits change records and documents. Figures below name their run; every top figure rests on the
+abstract SRAM models and is an estimate.
 
 ## Targets and results
 
@@ -39,13 +43,13 @@ models and is an estimate.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 top, 29 of 30 / 19 of 20 group | CI of 584eeb7, runs/07 |
 | Group cells at synthesis (planned 24,000) | 48,000 | 24,031 | runs/08, runs/18 |
 | Top's own cells at synthesis (planned 17,000) | 34,000 | 24,034 (sign-off's count, runs/signoff.csv); 21,544 without buffers and tie cells at the first synthesis (runs/02) | runs/13, runs/19 |
-| Group setup at SS / hold at FF, routed, both modes | 0 ps | +35.2 / +11.4 ps (sign-off) | runs/18, runs/22 |
-| Group core_clk insertion from its pin (plan's share) / can_clk insertion, SS | 160 / 350 ps | 151.6 / 145.1 ps | runs/18, runs/22 |
-| Group core_clk skew / can_clk skew at SS, routed | 80 ps | 33.7 / 32.8 ps | runs/18, runs/22 |
-| Group clock slew at every clock pin, TT | 60 ps | 51.5 ps (`make group-clocks`) | runs/18, runs/22 |
-| Group static IR drop | 1.0 % | 0.15 % | runs/18, runs/22 |
-| Group idle power against full load | 15 % | 2.77 % (0.127 of 4.567 mW at TT) | runs/18, runs/22 |
-| SLVT share of cells | 25 % | 5.07 % group, 4.06 % top (`make group-slvt`, `make top-slvt`) | runs/22 |
+| Group setup at SS / hold at FF, routed, both modes | 0 ps | +4.1 / +10.9 ps (sign-off; +35.2 / +11.4 ps in runs/22, before the wider shift window) | runs/23 |
+| Group core_clk insertion from its pin (plan's share) / can_clk insertion, SS | 160 / 350 ps | 149.4 / 145.0 ps (`make group-clocks`) | runs/23 |
+| Group core_clk skew / can_clk skew at SS, routed | 80 ps | 30.8 / 32.6 ps | runs/23 |
+| Group clock slew at every clock pin, TT | 60 ps | 52.2 ps (`make group-clocks`) | runs/23 |
+| Group static IR drop | 1.0 % | 0.149 % (sign-off) | runs/23 |
+| Group idle power against full load | 15 % | 2.78 % (0.1268 of 4.5685 mW at TT) | runs/23 |
+| SLVT share of cells | 25 % | 4.98 % group (runs/23), 4.06 % top (runs/22) (`make group-slvt`, `make top-slvt`) | runs/23, runs/22 |
 | core_clk trunk taps matched, SS / TT / FF | 40 ps | 2.2 / 2.1 / 2.2 ps (taps at 259.0 to 261.2 ps at SS) | runs/22 |
 | core_clk insertion at top flops / SRAM clock pins, SS | 350 ps | 404.1 / 393.0 ps (`make top-clocks`); 405.0 / 394.2 ps in runs/21 | runs/22 |
 | core_clk skew within the top, SS / FF | 80 ps | 87.8 / 82.6 ps (`make top-clocks`); 86.7 / 83.8 ps in runs/21 | runs/22 |
@@ -69,8 +73,10 @@ and the self-checking testbench, constraints for the func and shift modes of bot
 group: scan, clock trees, routing, hold and setup repair on the routed database, GDS, views for the top
 (LEF, and Liberty at SS, TT and FF, each corner in a session of its own), its hand-off folder (`make
 group-handoff` of the layout of 53e41b3 after f359d73, with both modes' constraints resolved and checked with
-the sign-off installation hidden, runs/18, built again in runs/22), and its sign-off (SIGNOFF PASS, also
-with `--release`, recorded in runs/signoff.csv). The project's own checks exist at both levels, each with a
+the sign-off installation hidden, runs/18, built again in runs/22 and runs/23), and its sign-off (SIGNOFF
+PASS in the `make signoff` of c9e9995, runs/23, with its figures recorded in runs/signoff.csv by a `--record`
+run; its `--release` run last passed in runs/22, before the wider shift window, and was not run on runs/23's
+group). The project's own checks exist at both levels, each with a
 self-test that fails on a bad input: scan flush of every chain, four-state simulation, SLVT share, clock
 insertion, skew, tap matching and slew at every corner, flat timing across the hierarchy, and idle power by
 clock domain. On the top's layout of runs/22, sign-off passes every check but routing, among them setup, hold,
@@ -80,12 +86,13 @@ from that layout. The RTL is frozen at commit 274a552.
 
 Open, each with its row in signoff/pending, or its item below:
 
-- Two router markers on the top (canrx:routing): net24237 on M2 along the east edge of bank 4 and net13503 on
-  M3 along the north edge of filter RAM 2 lie within spacing of the SRAMs' obstructions (runs/22). The last
-  ECO pass routed both nets again and its 10 passes left them at new places on the same edges; 20 passes left
-  one. The drc check on the GDS, where the SRAMs have no layout, does not see them. On a scratch copy of the
-  final database, the two nets routed again beside routing obstructions along the whole SRAM edge left no
-  marker, and sign-off's routing check passed (runs/22, trial F); that step is not yet a stage of the flow.
+- No top on the current flow. The `make signoff` of c9e9995 (runs/23) stopped in the top's last ECO pass
+  (ODB-0373: a pin swap of the sizing repair onto one of 7 nets that the pass holds, since the session's global
+  route missed their pins). c7f2399 leaves pin swaps out of that pass while nets are held; the next step is
+  `make signoff` from an empty build folder at that commit or later. runs/22's two router markers at SRAM edges
+  (net24237 on M2 at bank 4, net13503 on M3 at filter RAM 2) are now for the pass's strips stage
+  (flow/eco_strips.tcl), which cleared them on a copy of runs/22's database; the canrx:routing row left
+  signoff/pending with that stage, so a top whose routing still fails ends SIGNOFF FAIL, not OPEN.
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
   run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
@@ -96,11 +103,11 @@ Open, each with its row in signoff/pending, or its item below:
   driven by the center node over 116 um without a repeater.
 - Flat shift-mode hold inside the groups, -14.1 ps at FF in runs/22 (-16.2 ps in runs/21, -61.4 ps in
   runs/14), from can_clk to core_clk registers, where the scan clock reaches the group's two clock pins
-  further apart than the group's 30 ps window. Buffers at the can mux scale with corner apart from the trunk,
-  so the cure lies in the group's shift-mode window or in a scan clock path that scales as the trunk does
-  (runs/22).
-- A `make signoff` of the release flow from an empty build folder: that of runs/22 kept the group's and the
-  top's first stages from a run of 1d6d34e with the same inputs.
+  further apart than the group's 30 ps window. The group now keeps 55 ps more hold from can_clk to core_clk
+  in shift mode (615 hold buffers before routing against 226, runs/23); no top has been built on that group,
+  so flat timing has not been run on it.
+- Release 1.0: a `make signoff` of the release flow from an empty build folder with both levels passing, then
+  `signoff run ... --release` on both levels.
 
 Noted, with no check or limit on it: in the idle trial of runs/10, on placement-estimated wires, the group's
 gate stayed open for 84 % of the full-load window, since the store's `busy` spans each frame.
