@@ -34,18 +34,28 @@ set nets {}
 foreach {match type sources x0 y0 x1 y1 layer} $read {
   set named {}
   set macro ""
-  foreach source $sources {
+  # The sources are split at white space, not read as a Tcl list, which would drop the backslashes that the
+  # database keeps in names such as bank_wdata\[227\] (the make signoff of c9e9995 stopped here on that net).
+  foreach source [regexp -all -inline {\S+} $sources] {
     if {[string match net:* $source]} {
-      set net [$block findNet [string range $source 4 end]]
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
-        error "violation $type on $layer names the net [string range $source 4 end], which the database lacks"
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "violation $type on $layer names the net $name, which the database lacks"
       }
       if {![$net isSpecial]} {
         dict set nets $net 1
         lappend named [$net getName]
       }
     } elseif {[string match inst:* $source]} {
-      set inst [$block findInst [string range $source 5 end]]
+      set name [string range $source 5 end]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
       if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
         set macro $inst
       }
