@@ -111,3 +111,31 @@ failed. flow/canrx/eco_setup.tcl (c7f2399) runs the same pass with pin swaps lef
 while a net is held. Against runs/22, this top started its ECO passes 14 ps worse at SS (-53.8 against -39.4
 ps) with 1,876 nets routed again in the functional pass (1,254), and the group's views differ by the hold
 buffers above.
+
+make signoff continued at c7f2399
+---------------------------------
+
+``make signoff`` was started again in the same clone and folder at c7f2399, whose only change to the flow is
+the top's last ECO pass (flow/canrx/eco_setup.tcl and the Makefile's script name for that stage). make kept
+every stage up to the top's shift pass and ran the last pass again. With pin swaps left out while the 7 nets
+were held, sizing ran its 8 rounds::
+
+    Setup repair without pin swaps, since net _05455_ is held
+    sizing round 1 slow: wns -23.6 ps, tns -236.4 ps, hold 24.9 ps
+    sizing round 2 slow: wns 11.0 ps, tns 0.0 ps, hold 24.9 ps
+    ...
+    sizing round 8 slow: wns 24.7 ps, tns 0.0 ps, hold 24.9 ps
+    sizing round 8 fast: wns 232.3 ps, tns 0.0 ps, hold 2.7 ps
+    [INFO RSZ-0032] Inserted 27 hold buffers.
+    Nets of the previous route's violations routed again: 9
+    Router violations after the repair in func mode: 18 after the pass numbered 10, left in the database
+
+Of the 18 violations, 14 lie in one spot of the channel under group 1, at x = 216.0 to 217.9 um and y = 99.7
+to 102.4 um (shorts and end-of-line spacing on M2, two on M4), and 2 at SRAM edges (M3 at filter RAM 2, M2 at
+bank 4). The strips stage then stopped on its first read of the report::
+
+    Error: eco_strips.tcl, 70 violation Short on M2 names the net bank_wdata[227], which the database lacks
+
+It read each violation's sources as a Tcl list, which drops the backslashes that the database keeps in
+``bank_wdata\[227\]``. The top was not built, and ``make signoff`` failed again with the group's SIGNOFF PASS
+unchanged. 0292c31 splits the sources at white space.

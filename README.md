@@ -16,8 +16,10 @@ changes only runs/signoff.csv: the group's sign-off had failed its record check 
 hold window moved its setup from 35.2 to 4.1 ps, and a `--record` run wrote the new figures. `canrx_group` is
 signed off there (SIGNOFF PASS, 28 passed: setup +4.1 ps at SS, hold +10.9 ps at FF), and every own check of
 the group passes. The top was not built: its last ECO pass stopped OpenROAD (ODB-0373, a pin swap onto a net
-that the pass holds), so the top had no sign-off, own checks or hand-off in that run. c7f2399 leaves pin swaps
-out of that pass while nets are held; no top has been built with it yet.
+that the pass holds), so the top had no sign-off, own checks or hand-off in that run. Continued in the same
+folder at c7f2399, which leaves pin swaps out of that pass while nets are held, the pass met setup (+24.7 ps at
+SS on its last sizing round) and then stopped in its strips stage on a net name with escaped brackets, which
+0292c31 mends; no top has been built on the current flow yet (runs/23).
 
 The top's figures below therefore still come from the `make signoff` of 7a046d2 (runs/22), whose top ended
 SIGNOFF FAIL with 29 checks passed, on the routing check alone (2 router spacing markers at SRAM edges), with
@@ -29,7 +31,8 @@ project's own checks failed on that top: the clock check (404.1 ps at the top's 
 top's last ECO pass now routes the nets of any violation it leaves again beside strips along the SRAM edges
 (flow/eco_strips.tcl), which cleared runs/22's two markers on a copy of its database (runs/22 trial F,
 runs/23). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of c7f2399 with an empty HOME and build
-folder (exit 0); the later commits change records and documents. Figures below name their run; every top figure rests on the
+folder (exit 0); the later commits change records, documents and the top's strips stage (0292c31), which `make ci`
+does not run. Figures below name their run; every top figure rests on the
 abstract SRAM models and is an estimate.
 
 ## Targets and results
@@ -88,8 +91,10 @@ Open, each with its row in signoff/pending, or its item below:
 
 - No top on the current flow. The `make signoff` of c9e9995 (runs/23) stopped in the top's last ECO pass
   (ODB-0373: a pin swap of the sizing repair onto one of 7 nets that the pass holds, since the session's global
-  route missed their pins). c7f2399 leaves pin swaps out of that pass while nets are held; the next step is
-  `make signoff` from an empty build folder at that commit or later. runs/22's two router markers at SRAM edges
+  route missed their pins). c7f2399 leaves pin swaps out of that pass while nets are held; continued at that
+  commit, the pass left 18 router violations, 14 of them in one spot of the channel under group 1, and its
+  strips stage stopped on the name bank_wdata\[227\], which 0292c31 reads correctly. The next step is
+  `make signoff` from an empty build folder at 0292c31 or later. runs/22's two router markers at SRAM edges
   (net24237 on M2 at bank 4, net13503 on M3 at filter RAM 2) are now for the pass's strips stage
   (flow/eco_strips.tcl), which cleared them on a copy of runs/22's database; the canrx:routing row left
   signoff/pending with that stage, so a top whose routing still fails ends SIGNOFF FAIL, not OPEN.
