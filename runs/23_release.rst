@@ -139,3 +139,36 @@ bank 4). The strips stage then stopped on its first read of the report::
 It read each violation's sources as a Tcl list, which drops the backslashes that the database keeps in
 ``bank_wdata\[227\]``. The top was not built, and ``make signoff`` failed again with the group's SIGNOFF PASS
 unchanged. 0292c31 splits the sources at white space.
+
+Trial G: the mended strips stage on the pass of c7f2399
+-------------------------------------------------------
+
+flow/eco_strips.tcl of 0292c31 was run by hand, eight threads, on the routed database that the last pass of
+c7f2399 wrote before its strips stage (a scratch folder beside the build). It read all 18 violations, put
+strips along the north edge of filter RAM 2 (M3) and the west edge of bank 4 (M2), and routed 14 nets again::
+
+    Violation Short on M2 at (217.7410 99.8100) (217.7870 99.8280): nets {_00347_ {bank_wdata\[227\]}}
+    Strip on M3 along the north edge of u_filter_ram_2.u_sram: 278640 98640 311890 98740
+    Strip on M2 along the west edge of u_crossbar.u_bank_4.u_sram: 326924 12960 327024 96960
+    [INFO DRT-0199]   Number of violations = 152.
+    ...
+    [INFO DRT-0199]   Number of violations = 19.
+    Router violations after the strips in func mode: 19 after the pass numbered 10, with 14 nets routed again beside 2 strips, left in the database
+
+The pass took 38 minutes. Of the 19 violations in its report, 14 lie on M3 and M4 at y = 98.64 to 98.73 um
+along the strip at filter RAM 2 (x = 290 to 306 um), between the strip and wires that were not routed again,
+and 5 on M3 and M4 in the channel spot under group 1 (x = 217.3 to 217.5 um). The report is written with the
+strips in place; whether the markers along the strip stay once it is removed was left to sign-off's routing
+check on the written database. It read 7 markers, none of them along the M3 strip::
+
+    FAIL  routing      4 of 8 items passed, 338 s
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and net15393 at 217.433 100.980 um
+            fail rules/Metal_Spacing/M4: 4 in .../routing/violations.txt: VDD and net11767 at 217.572 101.271 um, VSS and net13306 at 217.380 100.458 um, inst:u_filter_ram_2.u_sram and net11870 at 306.463 98.664 um and 1 more
+            fail rules/Short/M4: 2 in .../routing/violations.txt: VDD and net12233 at 217.572 101.781 um, VDD and net15442 at 217.572 99.621 um
+            fail shorts: 2 shorts: VDD to net15442 on M4 at 217.572 99.621 um, VDD to net12233 on M4 at 217.572 101.781 um
+
+Six of them lie against the top's VDD and VSS wiring at x = 217.38 to 217.57 um in the channel under group 1,
+the spot where the routes left violations in every pass of this run, so its cause is the supply wiring there
+rather than an SRAM edge; one lies at filter RAM 2's north edge on M4. Unlike trial F, a strip along a whole edge here meets wires of other
+nets along that edge, and the spot under group 1 is not at a macro edge at all, so the stage does not clear
+this layout's violations.

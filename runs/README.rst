@@ -104,4 +104,6 @@ Run 23's rows are ``make signoff`` begun in a clean clone of 11cbeda with an emp
 group failed sign-off's record check alone (setup 4.1 ps against the recorded 35.2 ps), and the same clone
 started again at c9e9995 after the group's ``--record`` run, with the group's stages and the top's stages up to
 the shift-mode stage kept. The top's last ECO pass stopped on ODB-0373 and the top was not built; its routed
-row is the route stage's extraction, with the route stage's 11 violations in the DRC column (runs/23).
+row is the route stage's extraction, with the route stage's 11 violations in the DRC column (runs/23). The top was
+not built at c7f2399 either, whose last pass stopped in its strips stage; trial G ran 0292c31's strips stage by
+hand on that pass's database and left 7 markers at sign-off's routing check (runs/23).

@@ -93,8 +93,13 @@ Open, each with its row in signoff/pending, or its item below:
   (ODB-0373: a pin swap of the sizing repair onto one of 7 nets that the pass holds, since the session's global
   route missed their pins). c7f2399 leaves pin swaps out of that pass while nets are held; continued at that
   commit, the pass left 18 router violations, 14 of them in one spot of the channel under group 1, and its
-  strips stage stopped on the name bank_wdata\[227\], which 0292c31 reads correctly. The next step is
-  `make signoff` from an empty build folder at 0292c31 or later. runs/22's two router markers at SRAM edges
+  strips stage stopped on the name bank_wdata\[227\], which 0292c31 reads correctly. Run by hand on that
+  pass's database (runs/23, trial G), the mended stage left 19 violations in its report: 14 along the strip
+  at filter RAM 2's north edge, against wires of other nets, and 5 in the channel spot under group 1, which is
+  no macro edge. Sign-off's routing check on the written database read 7 markers: 6 against the top's VDD and
+  VSS wiring on M3 and M4 at x = 217.4 to 217.6 um in that spot (2 of them shorts), 1 at filter RAM 2's edge.
+  So the stage does not clear this layout, and the signal wiring beside the supply straps under group 1 (seen
+  in runs/22's shift pass too) needs its fix before the next `make signoff` from an empty folder. runs/22's two router markers at SRAM edges
   (net24237 on M2 at bank 4, net13503 on M3 at filter RAM 2) are now for the pass's strips stage
   (flow/eco_strips.tcl), which cleared them on a copy of runs/22's database; the canrx:routing row left
   signoff/pending with that stage, so a top whose routing still fails ends SIGNOFF FAIL, not OPEN.
