@@ -114,10 +114,13 @@ canrx.eco_shift.products = shift.odb shift.spef
 # one BUFx24 that drives 81 loads over 22 um of M2 and M3 (7.5 kohm of wire in all), 17 um from the centroid
 # of the pins over the limit. At 10 um such a net is split too (runs/22, trial D). Violations that its route
 # leaves are routed again beside 0.1 um strips along the edges of the macros they touch (flow/eco_strips.tcl):
-# runs/22's 2 violations lay between signal wires and SRAM edges, and trial F of runs/22 cleared them so.
+# runs/22's 2 violations lay between signal wires and SRAM edges, and trial F of runs/22 cleared them so. Every
+# signal net within ECO_SPOT_HALO um of a violation is routed again with them: at c7f2399 the pass left 14 of its
+# 18 violations in one spot of the channel under group 1, where routing only the named nets again left 5 (runs/23).
 canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
 canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing ECO_SIZING_ROUNDS=8 \
   ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=10 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt ECO_EDGE_STRIP=0.1 \
+  ECO_SPOT_HALO=2 \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
   ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 # The pass runs flow/canrx/eco.tcl through flow/canrx/eco_setup.tcl, which leaves pin swaps out of its setup
