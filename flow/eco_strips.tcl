@@ -17,6 +17,10 @@ read_db $::env(ECO_ROUTED)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+# A level's own global-route capacity limits, where it has them, as its ECO passes set them
+if {[file exists flow/$::env(LEVEL)/route_regions.tcl]} {
+  source flow/$::env(LEVEL)/route_regions.tcl
+}
 set strip [ord::microns_to_dbu $::env(ECO_EDGE_STRIP)]
 
 # Each violation of the router's report names its type, its sources (nets and instances), its box and its layer;
@@ -80,51 +84,6 @@ foreach {match type sources x0 y0 x1 y1 layer} $read {
 }
 if {![dict size $nets]} {
   error "the router's $listed violations name no signal net"
-}
-
-# Nets around each violation
-# Where ECO_SPOT_HALO sets a distance in um, every signal net with a wire within that distance of a violation's
-# box loses its wire as well, so that the router takes the spot afresh and not only the nets it names. The last
-# pass of the make signoff of c7f2399 (runs/23) left 14 of its 18 violations in one spot of the channel under
-# group 1, against the supply's via stacks at an M5 strap pair, where the long nets of the channel and the
-# group's bank pins meet. The cells there fill about half of the area, so the spot is short of routing room, not
-# of placement room. Routing again only the named nets beside the same fixed wires left 5 of them there (trial G
-# of runs/23). Clock nets keep their wires unless a violation names them.
-set spot_nets 0
-if {[info exists ::env(ECO_SPOT_HALO)] && $::env(ECO_SPOT_HALO) ne ""} {
-  set halo [ord::microns_to_dbu $::env(ECO_SPOT_HALO)]
-  set windows {}
-  foreach {match type sources x0 y0 x1 y1 layer} $read {
-    lappend windows [list [expr {[ord::microns_to_dbu $x0] - $halo}] [expr {[ord::microns_to_dbu $y0] - $halo}] \
-      [expr {[ord::microns_to_dbu $x1] + $halo}] [expr {[ord::microns_to_dbu $y1] + $halo}]]
-  }
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $nets $net]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWirePathItr_begin $paths $wire
-    set near 0
-    while {!$near && [odb::dbWirePathItr_getNextPath $paths $path]} {
-      while {!$near && [odb::dbWirePathItr_getNextShape $paths $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        foreach window $windows {
-          lassign $window wx0 wy0 wx1 wy1
-          if {[$shape xMax] >= $wx0 && [$shape xMin] <= $wx1 && [$shape yMax] >= $wy0 && [$shape yMin] <= $wy1} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near} {
-      dict set nets $net 1
-      incr spot_nets
-    }
-  }
-  puts "Nets within $::env(ECO_SPOT_HALO) um of a violation, routed again as well: $spot_nets"
 }
 
 set obstructions {}
