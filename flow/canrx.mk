@@ -42,7 +42,8 @@ canrx.threads = THREADS=8
 # (doc/plan.rst, section Core clock trunk).
 canrx.clock_wire_rc = '0.016 0.16'
 # core_clk: the trunk in flow/canrx/trunk.tcl from the AO22 root mux (SLVT x2 in place of the wrapper's x1) along
-# the channel under the groups to the four slot nodes, an inverter every 100 um or less, with minimum width and
+# the channel under the groups to the four slot nodes, an inverter every 100 um or less and a BUFx12f SLVT halfway
+# along each 116 um leg from the center to the half nodes, with minimum width and
 # double spacing, and the eight regional gates (ICGx5 SLVT) on its taps. A line through the middle of the SRAM band
 # (TRUNK_LINE_Y=54.96, TRUNK_PAIR_DEPTH=42) put the taps at 252 to 258 ps on the estimate, but global routing
 # took the center node's net 50 um south around the M6 that the signals crossing the banks fill, and the taps
@@ -56,6 +57,7 @@ canrx.clock_wire_rc = '0.016 0.16'
 canrx.cts = CORNERS='SS FF' SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3' \
   TRUNK_ROOT_MUX=AO22x2_ASAP7_75t_SL TRUNK_BUFFER=INVx13_ASAP7_75t_SL TRUNK_SEGMENT=100 TRUNK_WEST_OFFSET=10 \
   TRUNK_LINE_Y= TRUNK_PAIR_DEPTH=6 TRUNK_RULE='0.032 0.064' REGIONAL_GATE=ICGx5_ASAP7_75t_SL \
+  TRUNK_LEG_REPEATER=BUFx12f_ASAP7_75t_SL \
   CLOCK_WIRE_RC=$(canrx.clock_wire_rc) \
   CLOCK_BUFFERS='BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL' \
   CLOCK_GATES='ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL' CLOCK_FANOUT='24 6 10' CLOCK_SPAN='30 50 60' \

@@ -80,9 +80,12 @@ set quad_nodes [list [expr {([lindex $slot_nodes 0] + [lindex $slot_nodes 1]) / 
   [expr {([lindex $slot_nodes 2] + [lindex $slot_nodes 3]) / 2}]]
 set center_x [expr {([lindex $quad_nodes 0] + [lindex $quad_nodes 1]) / 2}]
 
-proc trunk_buffer {name x y} {
+proc trunk_buffer {name x y {master ""}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_BUFFER)] $name]
+  if {$master eq ""} {
+    set master $::env(TRUNK_BUFFER)
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   place_at $buffer $x $y
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
@@ -130,8 +133,20 @@ set center [trunk_buffer clock_trunk_center $center_x $channel_y]
 [$center findITerm A] connect $previous
 lappend trunk_nodes [list $center_x $channel_y [[$center findITerm Y] getNet] [expr {$stages + 1}] $run]
 foreach half {0 1} {
+  # A leg from the center longer than TRUNK_SEGMENT gets a non-inverting repeater (TRUNK_LEG_REPEATER) at its
+  # middle, so the polarity at every node stays as it was. Without one, runs/22's center node drove two legs of
+  # 116 um, 38.9 fF and 3.17 kohm in its SPEF, and the half nodes' inputs saw 109.1 ps of slew at TT.
+  set feed [[$center findITerm Y] getNet]
+  set leg_length [expr {abs([lindex $quad_nodes $half] - $center_x)}]
+  if {$::env(TRUNK_LEG_REPEATER) ne "" && $leg_length > $::env(TRUNK_SEGMENT)} {
+    set middle_x [expr {($center_x + [lindex $quad_nodes $half]) / 2}]
+    set repeater [trunk_buffer clock_trunk_leg_$half $middle_x $channel_y $::env(TRUNK_LEG_REPEATER)]
+    [$repeater findITerm A] connect $feed
+    set feed [[$repeater findITerm Y] getNet]
+    lappend trunk_nodes [list $middle_x $channel_y $feed [expr {$stages + 1}] [expr {$run + $leg_length / 2}]]
+  }
   set quad [trunk_buffer clock_trunk_half_$half [lindex $quad_nodes $half] $channel_y]
-  [$quad findITerm A] connect [[$center findITerm Y] getNet]
+  [$quad findITerm A] connect $feed
   set half_length [expr {$run + abs([lindex $quad_nodes $half] - $center_x)}]
   lappend trunk_nodes [list [lindex $quad_nodes $half] $channel_y [[$quad findITerm Y] getNet] [expr {$stages + 2}] \
     $half_length]
