@@ -251,14 +251,16 @@ slews. For a stage of length L um on these wires the delay is about
 8 + 0.354 (0.16 L + 7.45) + 0.38 x 2.56e-3 L^2 + 0.69 x 16e-3 L x 7.45 ps. The
 delay per um is least near L = 105 um (0.342 ps per um), stays within 3% of
 that from 76 to 126 um, and rises to 0.39 ps per um at 54 um. The trunk keeps
-one inverter every 100 um or less (``TRUNK_SEGMENT``) everywhere but the
-center-to-half legs, which gives five steps of 76 um on the run to the
-center. The center-to-half step is 116 um without a repeater, since one more
-stage on each leg would invert the taps. On the final extraction of run 19
-the half node's input sees 109.1 ps of slew at TT there, against the 60 ps
-limit, and it is the top's one clock slew miss
-(runs/19). Two fixes are left to try: a pair of stages on each leg, or one
-center inverter for each leg. The taps
+one inverter every 100 um or less (``TRUNK_SEGMENT``), which gives five steps
+of 76 um on the run to the center. The center-to-half legs are 116 um, and one
+more inverter on each would invert the taps, so each leg gets a non-inverting
+BUFx12f SLVT halfway (``TRUNK_LEG_REPEATER``). Without it, the half node's
+input saw 109.1 ps of slew at TT on the final extraction of runs/19 and
+runs/22, against the 60 ps limit, the top's one clock slew miss. On the
+placement of runs/23 the tree stage's estimate puts that input at 38.1 to
+38.8 ps at SS with the repeater, against 109.0 ps without, and the slot nodes'
+inputs at 52.5 ps against 69 ps; the taps come 1 ps earlier (trial J of
+runs/24, estimates). The taps
 therefore cannot see the clock much before 580 x 0.34 + 45 ps (root mux) =
 242 ps at SS, and the branching at the center and half nodes adds about 30 ps.
 
@@ -659,6 +661,23 @@ of its own, with a 0.1 um routing obstruction along the whole of each touched
 macro edge on the violation's layer, and removes the obstructions afterwards
 (flow/eco_strips.tcl). On a scratch copy of runs/22's final database this left
 no violation, and sign-off's routing check passed (runs/22, trial F).
+
+The make signoff of c7f2399 (runs/23) left 18 violations after that pass, 14 of
+them in one stretch of the channel under group 1, between the group gate under
+the group's core_clk pin and the bank bus pins (x 216 to 218 um), where the
+channel's long east-west nets, the group's 140 bank pins on M5, the crossbar's
+input registers of that group and an M5 strap pair with its via stacks meet.
+The cells there fill about half of the area. The global route had priced the
+stretch at all its tracks and reported no overflow. Routed again beside the
+strips, 19 violations were left, and sign-off's routing check found 7 markers,
+6 of them in that stretch against the supply's via stacks (trial G). Routing
+every net within 2 um of a violation again left 88 violations (trial H), and
+routing the nets that only pass through, with M2 to M4 of the stretch priced
+lower, was worse at each pass (trial I). From runs/24 on, the global route of
+the route stage and of every ECO pass prices M2 to M4 of the channel under each
+group's core_clk and bank pins, 3 um beyond them, at 0.3 less than their
+tracks (flow/canrx/route_regions.tcl), so that the long nets are routed
+elsewhere from the first route on.
 
 Group port budgets
 ==================
