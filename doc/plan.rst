@@ -230,8 +230,9 @@ regional gates, where both are equally far: the group gate in the channel
 right under the group's core_clk pin and the pair gate in the pair column a
 few rows under the banks' clock pins. The eight regional gates are the eight
 taps. The run to the center is 380 um with six inverters up to and including
-the center node, and two more stages lead to each slot, so every tap sees the
-clock upright after about 580 um of trunk.
+the center node. Two more inverters lead to each slot, with a non-inverting
+buffer halfway along each leg from the center to a half node, so every tap
+sees the clock upright after about 580 um of trunk.
 
 **Wire model.** The clock-tree stage estimates every clock wire at 16 ohm and
 0.16 fF per um (``CLOCK_WIRE_RC``). We fitted these figures on the final
@@ -535,7 +536,7 @@ both trials are given under Trial synthesis.
 The group as signed off was synthesized with its assertions removed ahead of
 optimization, which gives 24,031 cells, and its outline at the same 58% is
 105.678 x 71.55 um (1.48:1). Both hold for its first signed-off layout
-(runs/08) and for the layout of 53e41b3 that is signed off now (runs/18). The
+(runs/08) and for the layout signed off now (c9e9995, runs/23). The
 top's floorplan script places the groups from the abstract's own size, so the
 115.776 um step between groups stays and leaves 10.10 um between them. The
 top's die stays 546.75 x 182.25 um.
@@ -673,11 +674,12 @@ strips, 19 violations were left, and sign-off's routing check found 7 markers,
 6 of them in that stretch against the supply's via stacks (trial G). Routing
 every net within 2 um of a violation again left 88 violations (trial H), and
 routing the nets that only pass through, with M2 to M4 of the stretch priced
-lower, was worse at each pass (trial I). From runs/24 on, the global route of
+lower, was worse than trial H from the sixth pass on (trial I). From runs/24 on, the global route of
 the route stage and of every ECO pass prices M2 to M4 of the channel under each
 group's core_clk and bank pins, 3 um beyond them, at 0.3 less than their
 tracks (flow/canrx/route_regions.tcl), so that the long nets are routed
-elsewhere from the first route on.
+elsewhere from the first route on. Trial G is recorded in runs/23, trials H
+and I in runs/24.
 
 Group port budgets
 ==================
@@ -890,7 +892,7 @@ Trunk measurements
 The tables below record the trunk as it was built at each stage of the plan, the older ones on the tree
 stage's first wire estimate (12 ohm and 0.11 fF per um), which the later extractions showed to be 55 to 80 ps
 early. The first table is from that estimate, on the run recorded in runs/09_top_layout.rst. The tables of
-runs/12, runs/13, runs/14 and run 19 are extracted, and the table of run 17 holds the tree stage's estimate
+runs/12, runs/13, runs/14 and runs/22 are extracted, and the table of run 17 holds the tree stage's estimate
 and global routing.
 
 =========================  ==============  ==============  ==============
@@ -952,7 +954,7 @@ Group core_clk pins        298.7 to 320.1  252.2 to 270.9  231.3 to 248.7
 
 The third plan's trunk (section Core clock trunk), built in the clone of e182e55 (runs/17), on its tree
 stage's estimate and on global routing after the route stage's repair. Run 17 gave no routed top, since its
-first ECO pass stopped; the final extraction of the same trunk is run 19's, below. Without the group pins,
+first ECO pass stopped; the final extraction of the same trunk, as repeated in runs/22, is below. Without the group pins,
 the top's own registers lay at 337.6 to 438.7 ps at SS on global routing. Estimates, in ps:
 
 =========================  ==============  ==============  ==============  ==============
@@ -971,7 +973,8 @@ of 7a046d2 (runs/22), from its finish stage. Its placement and tree are those
 of runs/19 and runs/21, which the tree stage repeats. The trunk is the third
 plan's: a root mux (AO22x2) at the southwest pin, INVx13 SLVT stages on M6 and
 M7 at most 100 um apart along the west end and the channel under the groups,
-the center node, two half nodes 116 um from it with no repeater between, and
+the center node, two half nodes 116 um from it with no repeater between (the
+leg repeaters came after it, in 767dc39), and
 four slot nodes, and an ICGx5 regional gate at each of the eight taps. Every
 figure rests on the abstract SRAM models and is an estimate. Arrivals at the
 clock pins, in ps:
@@ -1026,8 +1029,9 @@ at TT is 109.1 ps, which runs/21 traced to the input of the trunk's half node.
 
 The taps meet their 40 ps at every corner with room to spare, and the top's
 skew meets 80 ps at TT but not at SS or FF. The top's flops miss 350 ps by
-54 ps at SS. This is the best of the three attempts (489.3 ps in runs/14,
-438.7 ps on the global route of runs/17), and the miss stays in
+54 ps at SS. The three attempts are the plan's split (489.3 ps in runs/14),
+the trials of runs/15 and this plan (runs/16 to runs/22, best 403.8 ps in
+run 19), and the miss stays in
 signoff/pending. In run 19 the taps came 21 ps earlier on the final
 extraction than on global routing (280.0 to 282.1 ps), the top's registers
 22 ps earlier.
@@ -1052,8 +1056,8 @@ Level           Die outline             Measured on
 ==============  ======================  ==================================
 canrx_group     105.678 x 71.550 um     final DEF of the first signed-off
                                         group (runs/08), unchanged in the
-                                        signed-off layout of 53e41b3
-                                        (runs/18)
+                                        signed-off layout of c9e9995
+                                        (runs/23)
 canrx           546.750 x 182.250 um    final DEF of 620e87f (runs/13)
 ==============  ======================  ==================================
 

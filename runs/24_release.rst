@@ -8,7 +8,7 @@ The spot under group 1 (runs/23's last pass)
 --------------------------------------------
 
 The last ECO pass of the make signoff of c7f2399 (runs/23) left 18 router violations, 14 of them at x 216 to
-218 um, y 99.6 to 102.6 um, in the channel between message bank 2 (north edge 96.96 um) and group 1 (south
+218 um, y 99.7 to 102.4 um, in the channel between message bank 2 (north edge 96.96 um) and group 1 (south
 edge 105.84 um). Read on that database and on trial G's:
 
 - Group 1's core_clk pin is at x 215.7 um, with the group gate under it, and its bank pins (128 write data, 11

@@ -58,12 +58,15 @@ Run   Tree                          Level                  Stage         WNS (ps
 23    11cbeda, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        23
 23    c9e9995, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        23
 23    c9e9995, make signoff         canrx                  routed        -53.8      -5,219    -6.9 (FF)  0         11     n/a          23
+23    c7f2399, trial G              canrx                  routing       n/a        n/a       n/a        n/a       7      n/a          23
+24    c7f2399 pass, trial H         canrx                  strips        n/a        n/a       n/a        n/a       88     n/a          24
+24    c7f2399 pass, trial I         canrx                  strips        n/a        n/a       n/a        n/a       300    n/a          24
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
 5,449.52 um2 in run 19 and 5,452.07 um2 in run 22 (sign-off's cell_area_um2, runs/signoff.csv).
-Run 08 was the group's first signed-off layout; the layout of 53e41b3 in run 18 is the one signed off now
-(SIGNOFF PASS at 8487986). Run 10 is the top's first full sign-off run, made before the top was routed.
+Run 08 was the group's first signed-off layout; the layout built from c9e9995 in run 23 is the one signed off
+now (SIGNOFF PASS 28). Run 10 is the top's first full sign-off run, made before the top was routed.
 Run 11's detailed route was stopped after 12 passes, with the router's violation count at that point. Run 12's first row is the route of e15fbd7, stopped in its fourteenth pass; its
 routed row is the extracted route of e26341d before the ECO passes, with the router's 8 violations left in it,
 and its final row the finish stage's figures after the ECO passes, with 327. Run 13's rows are the build with the clock
@@ -106,4 +109,6 @@ started again at c9e9995 after the group's ``--record`` run, with the group's st
 the shift-mode stage kept. The top's last ECO pass stopped on ODB-0373 and the top was not built; its routed
 row is the route stage's extraction, with the route stage's 11 violations in the DRC column (runs/23). The top was
 not built at c7f2399 either, whose last pass stopped in its strips stage; trial G ran 0292c31's strips stage by
-hand on that pass's database and left 7 markers at sign-off's routing check (runs/23).
+hand on that pass's database and left 7 markers at sign-off's routing check (runs/23). Trial G's DRC column is that check's
+markers, and the DRC column of run 24's trials H and I the router's own count after their last pass (I was
+stopped after its eighth), on the same database (runs/24).
