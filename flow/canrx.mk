@@ -91,9 +91,10 @@ canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP
 # Repeaters go in at global route on nets over 160 um: a wire on M2 and M3 (41 ohm and 0.17 fF per um) alone
 # takes 0.9 x 41 x 0.17e-3 x 160^2 = 160 ps of slew there, half the 320 ps limit at SS, which leaves the other
 # half to the driver.
-# The channel under each group's core_clk and bank pins, 3 um beyond them, is priced at 0.3 less than its M2 to
-# M4 tracks in the global route of the route stage and of every ECO pass (flow/canrx/route_regions.tcl).
-canrx.route_spots = ROUTE_SPOT_ADJUSTMENT=0.3 ROUTE_SPOT_MARGIN=3
+# The channel under each group's core_clk and bank pins, 3 um beyond them and a row inside the macro edges, is
+# priced at 0.3 less than its M2 to M4 tracks in the global route of the route stage and of every ECO pass
+# (flow/canrx/route_regions.tcl).
+canrx.route_spots = ROUTE_SPOT_ADJUSTMENT=0.3 ROUTE_SPOT_MARGIN=3 ROUTE_SPOT_INSET=0.54
 canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
   HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 ROUTE_MAX_WIRE=160 $(canrx.fill) \
   $(canrx.route_spots) $(canrx.threads)

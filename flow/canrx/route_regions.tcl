@@ -1,15 +1,10 @@
-# Global-route capacity of the channel under each group's core clock and bank pins
-# The channel between the SRAMs' north edges and the groups carries the top's long east-west nets. Under each
-# group it also takes the group's core_clk pin with the group gate below it, and the 128 bank write data pins,
-# 11 address pins and the request on M5 over about 14 um, with the crossbar's input registers of that group
-# below them. The global route priced that stretch at its full track count and reported no overflow, but the
-# detailed route left its violations there: the make signoff of c7f2399 (runs/23) ended its last ECO pass with 14
-# of 18 violations in the stretch under group 1, and sign-off's routing check found 6 of its 7 markers there,
-# between signal wires and the supply's via stacks at an M5 strap pair. Routing again every net within 2 um of
-# them left 88 violations, and with that stretch's M2 to M4 priced at 0.6 of their tracks as well, more (runs/23,
-# trials H and I). Here the global route prices M2 to M4 in that stretch of every group at ROUTE_SPOT_ADJUSTMENT
-# less than their tracks from the first route on, so that long nets take other rows or M6 over the SRAMs, and
-# every ECO pass prices it the same way.
+# Global-route capacity of the channel under each group's core_clk and bank pins
+# The detailed route's violations gather in the channel under the groups, where the long east-west nets meet
+# the group gate, the bank pins on M5 and the crossbar's input registers, while the global route saw free
+# tracks there. M2 to M4 of that stretch are priced ROUTE_SPOT_ADJUSTMENT lower, ROUTE_SPOT_INSET um inside the
+# macro edges. A region that reaches a macro's edge row takes gcells of no capacity below zero, where they wrap
+# round to 65,529 tracks (GRT-0114), and the route stage of 767dc39 then read M3 at 5.5 times its tracks and
+# setup at -392.8 ps against -183.8 ps without the regions.
 if {[info exists ::env(ROUTE_SPOT_ADJUSTMENT)] && $::env(ROUTE_SPOT_ADJUSTMENT) ne ""} {
   set route_block [ord::get_db_block]
   foreach route_group [$route_block getInsts] {
@@ -41,7 +36,9 @@ if {[info exists ::env(ROUTE_SPOT_ADJUSTMENT)] && $::env(ROUTE_SPOT_ADJUSTMENT) 
     if {$y0 eq ""} {
       error "no macro under the channel of [$route_group getName]"
     }
-    set region [lmap value [list $x0 $y0 $x1 [$group_box yMin]] {ord::dbu_to_microns $value}]
+    set inset [ord::microns_to_dbu $::env(ROUTE_SPOT_INSET)]
+    set region [lmap value [list $x0 [expr {$y0 + $inset}] $x1 [expr {[$group_box yMin] - $inset}]] \
+      {ord::dbu_to_microns $value}]
     foreach layer {M2 M3 M4} {
       set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(ROUTE_SPOT_ADJUSTMENT)
     }
