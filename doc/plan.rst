@@ -674,12 +674,13 @@ strips, 19 violations were left, and sign-off's routing check found 7 markers,
 6 of them in that stretch against the supply's via stacks (trial G). Routing
 every net within 2 um of a violation again left 88 violations (trial H), and
 routing the nets that only pass through, with M2 to M4 of the stretch priced
-lower, was worse than trial H from the sixth pass on (trial I). From runs/24 on, the global route of
-the route stage and of every ECO pass prices M2 to M4 of the channel under each
-group's core_clk and bank pins, 3 um beyond them, at 0.3 less than their
-tracks (flow/canrx/route_regions.tcl), so that the long nets are routed
-elsewhere from the first route on. Trial G is recorded in runs/23, trials H
-and I in runs/24.
+lower, was worse than trial H from the sixth pass on (trial I). Pricing M2 to
+M4 of the channel under each group's core_clk and bank pins at 0.3 less in the
+route stage's global route, a row inside the macro edges, raised the global
+route's wire length from 990 to 1,106 mm on the same placement, and the route
+stage read setup at -650 ps at SS
+(trial K), and was taken out again. The spot stays open. Trial G is recorded
+in runs/23, trials H, I and K in runs/24.
 
 Group port budgets
 ==================

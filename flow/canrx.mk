@@ -91,22 +91,18 @@ canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP
 # Repeaters go in at global route on nets over 160 um: a wire on M2 and M3 (41 ohm and 0.17 fF per um) alone
 # takes 0.9 x 41 x 0.17e-3 x 160^2 = 160 ps of slew there, half the 320 ps limit at SS, which leaves the other
 # half to the driver.
-# The channel under each group's core_clk and bank pins, 3 um beyond them and a row inside the macro edges, is
-# priced at 0.3 less than its M2 to M4 tracks in the global route of the route stage and of every ECO pass
-# (flow/canrx/route_regions.tcl).
-canrx.route_spots = ROUTE_SPOT_ADJUSTMENT=0.3 ROUTE_SPOT_MARGIN=3 ROUTE_SPOT_INSET=0.54
 canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
   HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 ROUTE_MAX_WIRE=160 $(canrx.fill) \
-  $(canrx.route_spots) $(canrx.threads)
-canrx.route.sources = flow/canrx/clock_report.tcl flow/canrx/route_regions.tcl
+  $(canrx.threads)
+canrx.route.sources = flow/canrx/clock_report.tcl
 
 # Hold on the extracted route, functional mode then shift mode, and a last functional pass
 canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= ECO_ROUTE_PASSES=10 \
-  ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.route_spots) $(canrx.threads)
+  ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 canrx.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx.eco)
 canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=shift $(canrx.eco)
-canrx.eco_func.sources = flow/eco_route.tcl flow/eco_write.tcl flow/canrx/route_regions.tcl
-canrx.eco_shift.sources = flow/eco_route.tcl flow/eco_write.tcl flow/canrx/route_regions.tcl
+canrx.eco_func.sources = flow/eco_route.tcl flow/eco_write.tcl
+canrx.eco_shift.sources = flow/eco_route.tcl flow/eco_write.tcl
 canrx.eco_shift.products = shift.odb shift.spef
 # A last functional pass, on the extraction of the shift pass's route. It sizes for setup against a 30 ps margin
 # by cell size, threshold voltage and pin order only (ECO_SETUP_MOVES=sizing), so that it makes no net whose
@@ -125,11 +121,10 @@ canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
 canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing ECO_SIZING_ROUNDS=8 \
   ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=10 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt ECO_EDGE_STRIP=0.1 \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
-  ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.route_spots) $(canrx.threads)
+  ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 # The pass runs flow/canrx/eco.tcl through flow/canrx/eco_setup.tcl, which leaves pin swaps out of its setup
 # repair while nets are held.
-canrx.eco_setup.sources = flow/canrx/eco.tcl flow/eco_route.tcl flow/eco_strips.tcl flow/eco_write.tcl \
-  flow/canrx/route_regions.tcl
+canrx.eco_setup.sources = flow/canrx/eco.tcl flow/eco_route.tcl flow/eco_strips.tcl flow/eco_write.tcl
 canrx.eco_setup.products = final.odb final.spef final.def final.v
 
 # Final figures, with the trunk's taps at each corner

@@ -17,10 +17,6 @@ read_db $::env(ECO_ROUTED)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-# A level's own global-route capacity limits, where it has them, as its ECO passes set them
-if {[file exists flow/$::env(LEVEL)/route_regions.tcl]} {
-  source flow/$::env(LEVEL)/route_regions.tcl
-}
 set strip [ord::microns_to_dbu $::env(ECO_EDGE_STRIP)]
 
 # Each violation of the router's report names its type, its sources (nets and instances), its box and its layer;

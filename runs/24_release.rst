@@ -42,20 +42,47 @@ I      those named, and the nets that only pass within 2 um of a violation    92
 
 Trial H's 88 violations lay in the same spot under group 1, at the east edge of bank 4 under group 2's bank
 pins (x 341 to 344 um), and along filter RAM 2's north edge. Trial I was worse than H at every pass from the
-sixth and was stopped after pass 8. Routing a congested spot again at the last pass does not clear it. The
-strips stage therefore stays as in runs/23 (3093fff, which added trial H's rip-up, is undone in 39f3a0a).
+sixth and was stopped after pass 8. Routing a congested spot again at the last pass does not clear it, and
+3093fff, which added trial H's rip-up to the strips stage, was undone in 39f3a0a.
 
-From 39f3a0a the global route of the route stage and of every ECO pass prices M2 to M4 of the channel under
-each group's core_clk and bank pins, 3 um beyond them, at 0.3 less than their tracks
-(flow/canrx/route_regions.tcl; ROUTE_SPOT_ADJUSTMENT=0.3, ROUTE_SPOT_MARGIN=3 in flow/canrx.mk). The
-regions on runs/23's database::
+Channel pricing in the global route (trial K)
+---------------------------------------------
 
-    Channel under u_group_0: M2 to M4 at 0.3 less in 96.95 96.96 120.61 105.84 um
-    Channel under u_group_1: M2 to M4 at 0.3 less in 212.72 96.96 236.39 105.84 um
-    Channel under u_group_2: M2 to M4 at 0.3 less in 328.50 96.96 352.16 105.84 um
-    Channel under u_group_3: M2 to M4 at 0.3 less in 444.28 96.96 467.94 105.84 um
+39f3a0a priced M2 to M4 of the channel under each group's core_clk and bank pins, 3 um beyond them, at 0.3
+less than their tracks in the global route of the route stage and of every ECO pass (a file
+flow/canrx/route_regions.tcl with ``set_global_routing_region_adjustment``), so that the long nets would be
+routed elsewhere from the first route on. It was not tried on its own first; the make signoff of 767dc39 was
+its test, and its route stage showed two faults.
 
-This was not tried on its own before the make signoff below; the make signoff is its test.
+The regions reached the macros' edge rows, and the global router took gcells of no capacity below zero::
+
+    [WARNING GRT-0114] Underflow in reduce: cap, reducedCap: 0, 65529
+    M3         Vertical      2417631      13412770          -454.79%
+    M4         Horizontal    1861861      12864012          -590.92%
+    global_route slow: wns -392.8 ps, tns -121445.3 ps, hold -6.4 ps
+
+That run was stopped, and 1b5d8ec kept the regions one row (0.54 um) inside the macro edges, with no
+underflow. The route stage then read::
+
+    global_route slow: wns -650.3 ps, tns -160186.3 ps, hold -119.6 ps
+    global_route fast: wns -178.8 ps, tns -3376.0 ps, hold -192.3 ps
+
+A global route of the same placement without timing (4 threads), with and without the regions:
+
+=============================  ===============  ===============
+Figure                         Without regions  With regions
+=============================  ===============  ===============
+Wire length (um)               990,409          1,105,691
+M2 demand                      292,752          327,023
+M3 demand                      299,310          397,900
+M6 demand                      459,546          422,218
+Overflow                       0                0
+=============================  ===============  ===============
+
+Four regions of about 24 x 8 um took 12 % more wire in all, far more than the nets through them could need,
+and the cause was not traced. The run was stopped in its route stage and the regions were taken out; the flow
+of the make signoff below is that of 666e5b8 with the trunk leg repeaters alone. The spot under group 1 has no
+fix in it.
 
 Trunk leg repeaters (trial J)
 -----------------------------

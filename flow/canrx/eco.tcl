@@ -12,7 +12,6 @@ set ::env(ECO_PASS) $pass
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-source flow/canrx/route_regions.tcl
 
 # Parasitics and constraints, in the order that sign-off reads them
 foreach corner $corners {

@@ -17,7 +17,6 @@ set block [ord::get_db_block]
 # Layers
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-source flow/canrx/route_regions.tcl
 
 # Global route
 # The router stops with an error where it cannot clear its overflow, so the steps below see a clean route.
