@@ -8,6 +8,10 @@ testbench, protocol models and flow had changed it. The core_clk plan was
 reviewed again on its own after its third revision (wire model, branches and
 latency split), from the requirements and the plan alone; the last twelve rows
 of the table under Gate copies and scan clock balance come from that review.
+The trunk's leg repeaters were reviewed the same way, from the requirements
+and the plan's section Core clock trunk, after the make signoff of runs/24 had
+begun to build them; the three rows that start with "Leg repeater" come from
+that review.
 Each row gives a case that failed on the plan as it then stood, its severity,
 the fix that the plan and the interface specification now carry, and the
 bench test or flow run that covers it. Bench tests are named by the testbench's ``test`` argument. Where
@@ -521,16 +525,45 @@ in shift mode.
    * - The center-to-half step breaks the segment limit
      - The center node drives 116 um to each half node without a repeater,
        with about 80 ps of slew at its far end on the estimate, and the plan
-       gave no clock slew limit.
+       gave no clock slew limit. On the routed layouts of runs/19 and runs/22
+       the half node's input saw 109.1 ps at TT against 60 ps.
      - Low
-     - The plan states the step and why it has no single repeater (one more
-       stage on each leg would invert the taps). The limit is the
-       constraints' max transition at SS and sign-off's 60 ps at TT, and the
-       clock checks measure both. Open: the half node's input sees 109.1 ps
-       at TT in run 19 (runs/19), under the top-clocks row of
-       signoff/pending. The fix is not built yet: a pair of stages on each
-       leg, or a driver for each leg at the center.
-     - top-clocks of run 19: 109.1 ps at TT against 60 ps, FAIL (runs/19)
+     - A non-inverting BUFx12f SLVT halfway along each leg
+       (``TRUNK_LEG_REPEATER``, 767dc39). The limit is the constraints' max
+       transition at SS and sign-off's 60 ps at TT, and the clock checks
+       measure both.
+     - Trial J of runs/24 (tree-stage estimate at SS: 38.1 to 38.8 ps at the
+       half nodes against 109.0 ps); top-clocks of the make signoff of runs/24
+   * - Leg repeater: branches hang on its output
+     - The repeater's output has the center node's polarity, so the rule
+       that hangs a branch on the nearest upright node can pick it, and its
+       root buffer then loads the middle of a leg. The tree stage of runs/24
+       hung clock_root_3 on leg 1's repeater. The reviewer's estimate puts the
+       half node's input at about 48 ps at SS with one root there (58 ps at
+       24 ohm per um), and that leg's taps about 3 ps later.
+     - Medium
+     - Open. The fix is to leave the repeaters out of the nodes that branches
+       can take, so each repeater drives its half node alone.
+     - Clock-tree stage of runs/24 (the loads of clock_trunk_leg_1_out);
+       top-clocks of runs/24 for the slew that results
+   * - Leg repeater: slot node inputs at SS
+     - The tree stage puts the slot nodes' inputs at 52.5 ps at SS with the
+       repeaters, and the routed trunk has run about 20 to 24 ohm per um
+       against the 16 of the estimate, which brings them to about 60 to 66 ps.
+     - Medium
+     - Open until a routed figure. If it misses, each 58 um slot leg gets
+       its own INVx13 at the half node.
+     - top-clocks and sign-off's clock slew check of runs/24
+   * - Leg repeater: tap budget and latency floor
+     - The budget table and the floor of about 242 ps were worked for
+       inverters at 0.34 ps per um throughout. With the repeater the two
+       58 um halves of each leg run at about 0.39 ps per um plus one more
+       cell, which the reviewer puts at about 249 ps, or 279 ps with the
+       branching, against the 280 ps budget.
+     - Low
+     - Open. The plan's floor and budget are to be worked again from the
+       routed tap arrivals of runs/24.
+     - Tap arrivals in the finish stage of runs/24
    * - Slot nodes on SRAMs
      - On the band line the slot nodes and several trunk inverters fell
        inside banks and filter RAMs, so legalization moved them about 7 um.

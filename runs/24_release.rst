@@ -84,6 +84,34 @@ and the cause was not traced. The run was stopped in its route stage and the reg
 of the make signoff below is that of 666e5b8 with the trunk leg repeaters alone. The spot under group 1 has no
 fix in it.
 
+Cells moved aside and paired strips (trials L, M and N)
+-------------------------------------------------------
+
+The spot under group 1 lies between cells' own wiring, with no macro among the violations' sources, and routing
+its nets again beside the same cells left it. In trial L the strips stage first moved every standard cell
+within 0.3 um of such a violation aside by four fifths of its width, as the ECO passes already do for pins
+without access, legalized, and routed the nets of every cell that moved with the named ones::
+
+    Cells at violations away from the macros, moved aside: 19
+    Cells moved by legalization: 31
+    Router violations after the strips in func mode: 14 after the pass numbered 10, with 73 nets routed again beside 2 strips, left in the database
+
+Its 14 violations all lay at filter RAM 2's north edge: 10 against the M3 strip itself and 4 on M4 against
+the SRAM. Sign-off's routing check on the written database (``signoff run --only routing``, own ``--out``)
+found the spot under group 1 clean, and 4 markers, all M4 spacing to filter RAM 2 at y = 98.664 um::
+
+    fail rules/Metal_Spacing/M4: 4 in .../routing/violations.txt: inst:u_filter_ram_2.u_sram and net11870 at 307.391 98.664 um, ...
+
+With the M3 strip alone, the router had taken M4 along the edge in its place. In trial M a violation on M3 or
+M4 put strips on both layers. The router's report kept 11 violations, 9 of them against the strips, and
+sign-off's routing check found 2 markers, both one M4 wire of net ``_02668_`` at bank 4's west edge
+(327.020, 22.332 um), where the violation had been on M2 and only M2 had a strip::
+
+    fail rules/Lef58SpacingEndOfLine/M4: 1 in .../routing/violations.txt: _02668_ and inst:u_crossbar.u_bank_4.u_sram at 327.020 22.332 um
+    fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: _02668_ and inst:u_crossbar.u_bank_4.u_sram at 327.020 22.332 um
+
+Trial N put strips on M2, M3 and M4 together for a violation on any of them.
+
 Trunk leg repeaters (trial J)
 -----------------------------
 
