@@ -115,8 +115,9 @@ canrx.eco_shift.products = shift.odb shift.spef
 # from scratch (runs/20, trial C). With a reach of 60 um, the 37 pins at SS of runs/21 were left: they hang on
 # one BUFx24 that drives 81 loads over 22 um of M2 and M3 (7.5 kohm of wire in all), 17 um from the centroid
 # of the pins over the limit. At 10 um such a net is split too (runs/22, trial D). Violations that its route
-# leaves are routed again beside 0.1 um strips along the edges of the macros they touch (flow/eco_strips.tcl):
-# runs/22's 2 violations lay between signal wires and SRAM edges, and trial F of runs/22 cleared them so.
+# leaves are routed again beside 0.1 um strips along the edges of the macros they touch, on the violation's layer
+# and those above it up to M4, and the cells within 0.3 um of a violation away from the macros move aside first
+# (flow/eco_strips.tcl; runs/22 trial F, runs/24 trials L to N).
 canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
 canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing ECO_SIZING_ROUNDS=8 \
   ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=10 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt ECO_EDGE_STRIP=0.1 \

@@ -1,12 +1,4 @@
 # Router violations left by an ECO pass's bounded detailed route, routed again beside strips along the macros' edges
-# The top's last ECO pass of 7a046d2 (runs/22) left 2 spacing violations, each between a signal wire on M2 or M3
-# and an SRAM's obstruction at the SRAM's edge. Routed again from scratch, or for 20 passes, such nets came back
-# beside the same edge; beside obstructions 4 um long they went on past the obstruction's end (runs/22, trial E).
-# Here each violation against a macro puts a routing obstruction ECO_EDGE_STRIP um wide along the whole of the
-# macro's nearest edge, on the violation's layer and just outside the macro. The nets named in every violation
-# lose their wires, the incremental global route and a detailed route of ECO_ROUTE_PASSES take them again, the
-# obstructions are removed, and the pass's files are written (flow/eco_write.tcl). On a scratch copy of runs/22's
-# final database this left no violation, and sign-off's routing check passed (runs/22, trial F).
 set out $::env(OUT_DIR)
 set mode $::env(MODE)
 set pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne "" ? $::env(ECO_PASS) : $mode}]
@@ -63,7 +55,12 @@ foreach {match type sources x0 y0 x1 y1 layer} $read {
   }
   puts "Violation $type on $layer at ($x0 $y0) ($x1 $y1): nets {$named}[expr {$macro eq "" ? "" : " beside [$macro getName]"}]"
   if {$macro eq ""} continue
-  # The macro's edge nearest the violation
+
+  # Strip along the macro's edge nearest the violation
+  # Nets at an SRAM's edge, routed again from scratch or for 20 passes, came back beside the same edge, and beside
+  # obstructions 4 um long they went on past the obstruction's end (runs/22, trial E). An obstruction
+  # ECO_EDGE_STRIP um wide along the whole edge, just outside the macro, keeps them off while they are routed
+  # again, and is removed afterwards (runs/22, trial F).
   set box [$macro getBBox]
   set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
   set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
@@ -76,7 +73,14 @@ foreach {match type sources x0 y0 x1 y1 layer} $read {
     south { set area [list [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]] }
     north { set area [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]] }
   }
-  dict set strips [list [$macro getName] $edge $layer] $area
+  # The strip goes on the violation's layer and every layer above it up to M4. A strip on M3 alone at filter
+  # RAM 2's north edge drew M4 wires along the edge within spacing of the SRAM, and one on M2 alone at bank 4's
+  # west edge an M4 wire. A strip on M2 as well at the north edge crowded the SRAM's pins at its corner (runs/24,
+  # trials L to N).
+  set lower {M2 M3 M4}
+  foreach strip_layer [expr {$layer in $lower ? [lrange $lower [lsearch $lower $layer] end] : [list $layer]}] {
+    dict set strips [list [$macro getName] $edge $strip_layer] $area
+  }
 }
 if {![dict size $nets]} {
   error "the router's $listed violations name no signal net"
@@ -89,6 +93,69 @@ dict for {key area} $strips {
   lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area]
 }
 global_route -start_incremental
+
+# Cells at violations away from the macros
+# A violation with no macro among its sources lies between cells' own wiring, and routing its nets again beside
+# the same cells left it: the last pass of c7f2399 left 14 violations in the channel under group 1, and 5 were
+# still there after the named nets were routed again (runs/23, trial G). Every cell within 0.3 um of such a
+# violation therefore moves aside by four fifths of its width and is legalized again, and the nets of every cell
+# that moves are routed again with the named ones. On that pass's database the spot cleared (runs/24, trial L).
+set nudge [ord::microns_to_dbu 0.3]
+set nudged {}
+foreach {match type sources x0 y0 x1 y1 layer} $read {
+  if {[regexp {inst:\S+} $sources]} {
+    set beside 0
+    foreach source [regexp -all -inline {inst:\S+} $sources] {
+      set inst [$block findInst [string range $source 5 end]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $source 5 end]]]
+      }
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        set beside 1
+      }
+    }
+    if {$beside} continue
+  }
+  set bx0 [expr {[ord::microns_to_dbu $x0] - $nudge}]
+  set by0 [expr {[ord::microns_to_dbu $y0] - $nudge}]
+  set bx1 [expr {[ord::microns_to_dbu $x1] + $nudge}]
+  set by1 [expr {[ord::microns_to_dbu $y1] + $nudge}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAP* [$master getName]]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} continue
+    dict set nudged $inst 1
+  }
+}
+if {[dict size $nudged]} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  foreach inst [dict keys $nudged] {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - 4 * [[$inst getMaster] getWidth] / 5}] $y
+  }
+  detailed_placement
+  set shifted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    incr shifted
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "Cells beside violations away from the macros: [dict size $nudged] moved aside, $shifted moved by\
+    legalization"
+}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
