@@ -110,7 +110,23 @@ sign-off's routing check found 2 markers, both one M4 wire of net ``_02668_`` at
     fail rules/Lef58SpacingEndOfLine/M4: 1 in .../routing/violations.txt: _02668_ and inst:u_crossbar.u_bank_4.u_sram at 327.020 22.332 um
     fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: _02668_ and inst:u_crossbar.u_bank_4.u_sram at 327.020 22.332 um
 
-Trial N put strips on M2, M3 and M4 together for a violation on any of them.
+Trial N put strips on M2, M3 and M4 together for a violation on any of them. The router's report then kept no
+violation at bank 4, but 40 in all, 29 of them between nets at filter RAM 2's northeast corner (x 307 to 312 um),
+where the M2 strip along the north edge crowded the rows that reach the SRAM's pins. Sign-off's routing check
+was not run on it.
+
+From 0b84269 the strips stage moves the cells aside as in trial L and puts a strip on the violation's layer and
+every layer above it up to M4: M3 and M4 at filter RAM 2's north edge (trial M's strips there), M2 to M4 at bank
+4's west edge (trial N's strips there). Trial O ran that commit's script on the same database.
+
+==========  ================================================================  =====================  =========
+Trial       Strips and moves                                                  Router, by pass 0-10   Sign-off
+==========  ================================================================  =====================  =========
+G           violation's layer only (runs/23)                                  449 ... 20, 19         7 markers
+L           G, and cells within 0.3 um of violations away from macros moved   1296 ... 14, 14        4 markers
+M           L, with M3 and M4 strips together                                 1324 ... 11, 11        2 markers
+N           L, with M2, M3 and M4 strips together                             1373 ... 45, 40        not run
+==========  ================================================================  =====================  =========
 
 Trunk leg repeaters (trial J)
 -----------------------------
