@@ -668,19 +668,23 @@ them in one stretch of the channel under group 1, between the group gate under
 the group's core_clk pin and the bank bus pins (x 216 to 218 um), where the
 channel's long east-west nets, the group's 140 bank pins on M5, the crossbar's
 input registers of that group and an M5 strap pair with its via stacks meet.
-The cells there fill about half of the area. The global route had priced the
-stretch at all its tracks and reported no overflow. Routed again beside the
-strips, 19 violations were left, and sign-off's routing check found 7 markers,
-6 of them in that stretch against the supply's via stacks (trial G). Routing
-every net within 2 um of a violation again left 88 violations (trial H), and
-routing the nets that only pass through, with M2 to M4 of the stretch priced
-lower, was worse than trial H from the sixth pass on (trial I). Pricing M2 to
-M4 of the channel under each group's core_clk and bank pins at 0.3 less in the
-route stage's global route, a row inside the macro edges, raised the global
-route's wire length from 990 to 1,106 mm on the same placement, and the route
-stage read setup at -650 ps at SS
-(trial K), and was taken out again. The spot stays open. Trial G is recorded
-in runs/23, trials H, I and K in runs/24.
+The cells there fill about half of the area, and the global route reported no
+overflow there. Routing the named nets again beside the strips left 7 markers
+at sign-off, 6 of them in that stretch (trial G). Routing more nets again made
+it worse, and pricing the channel lower in the global route took 12 % more
+wire on the whole die (trials H, I and K of runs/24).
+
+What cleared the stretch was moving the cells away from the violations. Each
+standard cell within 0.3 um of a violation that has no macro among its sources
+now moves aside by four fifths of its width before its nets are routed again,
+and is legalized, and the nets of every cell that moves are routed again too.
+At the SRAM edges, a strip on one layer drew the wires to the next layer along
+the same edge, so each strip now goes on the violation's layer and on every
+layer above it up to M4. A strip on M2 at a north edge as well crowded the rows
+that reach the SRAM's pins at its corner. On runs/23's last-pass database these
+rules left sign-off's routing check with 2 markers at bank 4's west edge
+(trial M, strips on M3 and M4 only) and no violation at that edge in the
+router's report with M2 to M4 there (trial N) (runs/24).
 
 Group port budgets
 ==================
