@@ -126,7 +126,17 @@ G           violation's layer only (runs/23)                                  44
 L           G, and cells within 0.3 um of violations away from macros moved   1296 ... 14, 14        4 markers
 M           L, with M3 and M4 strips together                                 1324 ... 11, 11        2 markers
 N           L, with M2, M3 and M4 strips together                             1373 ... 45, 40        not run
+O           0b84269: L, with strips from the violation's layer up to M4       1360 ... 9, 9          PASS
 ==========  ================================================================  =====================  =========
+
+Trial O's 9 violations in the router's report were all against the strips, which the stage then removes.
+Sign-off's routing check on its database passed::
+
+    PASS  routing      6 of 6 items passed, 266 s
+    figures: wire_length_um=9.0765e+05
+
+Timing, power and the other checks were not run on the trial databases; the cells that moved lie within 0.5 um
+of their places (legalization's largest displacement in trial L).
 
 Trunk leg repeaters (trial J)
 -----------------------------
