@@ -10,30 +10,23 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 
 ![Top, final layout of the make signoff of 7a046d2 (runs/22) with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
 
-The design is **not signed off**, and release 1.0 is not made. The last `make signoff` (runs/23) began in a
-clean clone of 11cbeda with an empty build folder and was started again in the same folder at c9e9995, which
-changes only runs/signoff.csv: the group's sign-off had failed its record check alone, since a wider shift-mode
-hold window moved its setup from 35.2 to 4.1 ps, and a `--record` run wrote the new figures. `canrx_group` is
-signed off there (SIGNOFF PASS, 28 passed: setup +4.1 ps at SS, hold +10.9 ps at FF), and every own check of
-the group passes. The top was not built: its last ECO pass stopped OpenROAD (ODB-0373, a pin swap onto a net
-that the pass holds), so the top had no sign-off, own checks or hand-off in that run. Continued in the same
-folder at c7f2399, which leaves pin swaps out of that pass while nets are held, the pass met setup (+24.7 ps at
-SS on its last sizing round) and then stopped in its strips stage on a net name with escaped brackets, which
-0292c31 mends; no top has been built on the current flow yet (runs/23).
+The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off in the `make signoff`
+of runs/23 (SIGNOFF PASS, 28 passed: setup +4.1 ps at SS, hold +10.9 ps at FF), and every own check of the
+group passes there. No top has been signed off on the current flow. The last complete top is that of runs/22
+(7a046d2), which ended SIGNOFF FAIL on the routing check alone, with 2 router markers at SRAM edges, and failed
+two own checks: the clock check and flat shift-mode hold. The top's figures below come from that run.
 
-The top's figures below therefore still come from the `make signoff` of 7a046d2 (runs/22), whose top ended
-SIGNOFF FAIL with 29 checks passed, on the routing check alone (2 router spacing markers at SRAM edges), with
-the group of before the wider window. Setup (+16.1 ps at SS), hold, slew and capacitance at every corner, drc
-and lvs on the GDS, gate-level simulation, IR drop, power and sign-off's clock checks passed there. Two of the
-project's own checks failed on that top: the clock check (404.1 ps at the top's flops at SS against 350, skew
-87.8 ps at SS and 82.6 ps at FF against 80, 109.1 ps of clock slew at TT at one trunk node) and flat timing
-(shift-mode hold inside the groups missed by 14.1 ps at FF, the miss that the wider group window is for). The
-top's last ECO pass now routes the nets of any violation it leaves again beside strips along the SRAM edges
-(flow/eco_strips.tcl), which cleared runs/22's two markers on a copy of its database (runs/22 trial F,
-runs/23). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of c7f2399 with an empty HOME and build
-folder (exit 0); the later commits change records, documents and the top's strips stage (0292c31), which `make ci`
-does not run. Figures below name their run; every top figure rests on the
-abstract SRAM models and is an estimate.
+Since then the top's flow has changed in two places (runs/24):
+
+- The trunk has a non-inverting BUFx12f halfway along each 116 um leg from the center node to the half nodes.
+  The tree stage's estimate puts the half nodes' input slew at 38 ps at SS, against 109 ps without (trial J).
+- The last ECO pass's strips stage moves the cells beside violations away from the macros aside before
+  routing their nets again, and strips each SRAM edge from the violation's layer up to M4. On runs/23's
+  last-pass database, which kept 18 violations, sign-off's routing check then passed (trial O).
+
+A `make signoff` of these changes (runs/24) is under way at the time of writing; its record will give its
+figures. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of c7f2399 with an empty HOME and build
+folder. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
@@ -89,28 +82,20 @@ from that layout. The RTL is frozen at commit 274a552.
 
 Open, each with its row in signoff/pending, or its item below:
 
-- No top on the current flow. The `make signoff` of c9e9995 (runs/23) stopped in the top's last ECO pass
-  (ODB-0373: a pin swap of the sizing repair onto one of 7 nets that the pass holds, since the session's global
-  route missed their pins). c7f2399 leaves pin swaps out of that pass while nets are held; continued at that
-  commit, the pass left 18 router violations, 14 of them in one spot of the channel under group 1, and its
-  strips stage stopped on the name bank_wdata\[227\], which 0292c31 reads correctly. Run by hand on that
-  pass's database (runs/23, trial G), the mended stage left 19 violations in its report: 14 along the strip
-  at filter RAM 2's north edge, against wires of other nets, and 5 in the channel spot under group 1, which is
-  no macro edge. Sign-off's routing check on the written database read 7 markers: 6 against the top's VDD and
-  VSS wiring on M3 and M4 at x = 217.4 to 217.6 um in that spot (2 of them shorts), 1 at filter RAM 2's edge.
-  So the stage does not clear this layout, and the signal wiring beside the supply straps under group 1 (seen
-  in runs/22's shift pass too) needs its fix before the next `make signoff` from an empty folder. runs/22's two router markers at SRAM edges
-  (net24237 on M2 at bank 4, net13503 on M3 at filter RAM 2) are now for the pass's strips stage
-  (flow/eco_strips.tcl), which cleared them on a copy of runs/22's database; the canrx:routing row left
-  signoff/pending with that stage, so a top whose routing still fails ends SIGNOFF FAIL, not OPEN.
+- The top's routing. runs/22's top kept 2 router markers at SRAM edges, and runs/23's last ECO pass kept 18
+  violations, 14 of them in the channel under group 1 where its long nets, bank pins and input registers meet.
+  The strips stage of 0b84269 cleared that database at sign-off's routing check (runs/24, trial O), but no
+  `make signoff` has yet ended with it. With no routing row in signoff/pending, a top whose routing still
+  fails ends SIGNOFF FAIL.
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
   run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
   The trunk from the southwest pin reaches its taps at about 260 ps on routed wires, and a register behind a
   gate, a buffer and a leaf lands about 100 ps later (doc/plan.rst, section Core clock trunk). The skew (87.8
   ps at SS, 82.6 ps at FF in runs/22) goes with it.
-- The clock slew at TT is 109.1 ps (runs/22), which runs/21 traced to the input of the trunk's half node,
-  driven by the center node over 116 um without a repeater.
+- The clock slew at TT is 109.1 ps (runs/22), at the input of the trunk's half node, which the center node
+  drove over 116 um without a repeater. 767dc39 puts a BUFx12f halfway along each leg (38 ps at SS on the
+  tree stage's estimate, runs/24 trial J); no routed top has it yet.
 - Flat shift-mode hold inside the groups, -14.1 ps at FF in runs/22 (-16.2 ps in runs/21, -61.4 ps in
   runs/14), from can_clk to core_clk registers, where the scan clock reaches the group's two clock pins
   further apart than the group's 30 ps window. The group now keeps 55 ps more hold from can_clk to core_clk
