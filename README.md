@@ -25,8 +25,8 @@ Since then the top's flow has changed in two places (runs/24):
   last-pass database, which kept 18 violations, sign-off's routing check then passed (trial O).
 
 A `make signoff` of these changes (runs/24) is under way at the time of writing; its record will give its
-figures. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of c7f2399 with an empty HOME and build
-folder. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
+figures. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
+folder (exit 0); the later commits change documents and records only. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
