@@ -86,11 +86,61 @@ if {![dict size $nets]} {
   error "the router's $listed violations name no signal net"
 }
 
+# Pieces of a strip between the macro's pins on its layer
+# A strip across an SRAM's pin edge would shut its signal pins off, so it leaves a gap of 0.2 um on each side of
+# every signal pin on that layer that reaches it. The supply pins are reached from above.
+proc strip_pieces {macro edge layer area} {
+  lassign $area ax0 ay0 ax1 ay1
+  set gap [ord::microns_to_dbu 0.2]
+  set along [expr {$edge in {west east}}]
+  set cuts {}
+  foreach term [$macro getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set on_layer 0
+    foreach pin [[$term getMTerm] getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
+          set on_layer 1
+        }
+      }
+    }
+    if {!$on_layer} continue
+    set box [$term getBBox]
+    if {[$box xMax] < $ax0 - $gap || [$box xMin] > $ax1 + $gap || [$box yMax] < $ay0 - $gap || \
+      [$box yMin] > $ay1 + $gap} continue
+    if {$along} {
+      lappend cuts [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
+    } else {
+      lappend cuts [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+    }
+  }
+  set start [expr {$along ? $ay0 : $ax0}]
+  set end [expr {$along ? $ay1 : $ax1}]
+  set pieces {}
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut0 cut1
+    if {$cut0 > $start} {
+      lappend pieces [list $start [expr {min($cut0, $end)}]]
+    }
+    set start [expr {max($start, $cut1)}]
+  }
+  if {$start < $end} {
+    lappend pieces [list $start $end]
+  }
+  return [lmap piece $pieces {
+    lassign $piece low high
+    expr {$along ? [list $ax0 $low $ax1 $high] : [list $low $ay0 $high $ay1]}
+  }]
+}
+
 set obstructions {}
 dict for {key area} $strips {
   lassign $key name edge layer
-  puts "Strip on $layer along the $edge edge of $name: $area"
-  lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area]
+  set pieces [strip_pieces [$block findInst $name] $edge $layer $area]
+  puts "Strip on $layer along the $edge edge of $name: $area, in [llength $pieces] pieces between its pins"
+  foreach piece $pieces {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece]
+  }
 }
 global_route -start_incremental
 
@@ -101,7 +151,7 @@ global_route -start_incremental
 # violation therefore moves aside by four fifths of its width and is legalized again, and the nets of every cell
 # that moves are routed again with the named ones. On that pass's database the spot cleared (runs/24, trial L).
 set nudge [ord::microns_to_dbu 0.3]
-set nudged {}
+set windows {}
 foreach {match type sources x0 y0 x1 y1 layer} $read {
   if {[regexp {inst:\S+} $sources]} {
     set beside 0
@@ -116,17 +166,37 @@ foreach {match type sources x0 y0 x1 y1 layer} $read {
     }
     if {$beside} continue
   }
-  set bx0 [expr {[ord::microns_to_dbu $x0] - $nudge}]
-  set by0 [expr {[ord::microns_to_dbu $y0] - $nudge}]
-  set bx1 [expr {[ord::microns_to_dbu $x1] + $nudge}]
-  set by1 [expr {[ord::microns_to_dbu $y1] + $nudge}]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAP* [$master getName]]} continue
-    if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
-    set box [$inst getBBox]
-    if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} continue
-    dict set nudged $inst 1
+  lappend windows [list [expr {[ord::microns_to_dbu $x0] - $nudge}] [expr {[ord::microns_to_dbu $y0] - $nudge}] \
+    [expr {[ord::microns_to_dbu $x1] + $nudge}] [expr {[ord::microns_to_dbu $y1] + $nudge}]]
+}
+
+# Windows by 10 um bucket, so that each cell is tested against the few windows near it
+set bucket [ord::microns_to_dbu 10]
+set buckets {}
+foreach window $windows {
+  lassign $window wx0 wy0 wx1 wy1
+  # A cell is filed by its lower left corner, which can lie up to a cell's width short of the window
+  set reach [ord::microns_to_dbu 2]
+  for {set bx [expr {($wx0 - $reach) / $bucket}]} {$bx <= $wx1 / $bucket} {incr bx} {
+    for {set by [expr {($wy0 - $reach) / $bucket}]} {$by <= $wy1 / $bucket} {incr by} {
+      dict lappend buckets "$bx $by" $window
+    }
+  }
+}
+set nudged {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]"
+  if {![dict exists $buckets $key]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAP* [$master getName]]} continue
+  if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+  foreach window [dict get $buckets $key] {
+    lassign $window wx0 wy0 wx1 wy1
+    if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
+      dict set nudged $inst 1
+      break
+    }
   }
 }
 if {[dict size $nudged]} {

@@ -159,3 +159,45 @@ Taps at FF (arrival)           210.8 to 211.6     207.2 to 207.6
 =============================  =================  =================
 
 The repeaters went into 767dc39 and the make signoff below.
+
+make signoff of 6a98462, continued at 0b84269
+---------------------------------------------
+
+The clone /work build folder of this run began at 666e5b8 with the group's stages alone (group layout and
+views, 20:14 to 21:06, identical to runs/23's group: same Liberty, LEF, netlist and SPEF but for the date line).
+``make signoff`` then started at 767dc39 and was stopped twice in the top's route stage by trial K (above); it
+was started again at 6a98462, whose flow is 666e5b8's with the trunk leg repeaters, and found the group's
+stages and the top's up to the shift-mode stage current. The clone was brought to 0b84269 (the strips stage of
+trials L to N) while the top's functional ECO pass ran, before the last pass began.
+
+Top, stage by stage (8 threads):
+
+=================================  ==================  ==================  ==========================
+Stage                              Setup SS (ps)       Hold FF (ps)        Router violations left
+=================================  ==================  ==================  ==========================
+Route, global route repaired       +9.0                +0.8                11 (pass 20)
+Functional pass, routed            -74.1               -16.8               418 (pass 10)
+Shift pass, routed (shift mode)    +966.5              +4.8                278 (pass 10)
+Last pass, routed                  -111.9              +4.6
+Last pass, 8th sizing round        +2.2                +4.6                407 (pass 10)
+=================================  ==================  ==================  ==========================
+
+The functional pass put in 573 buffers on 457 nets for slew and 278 hold buffers, against 552 and 144 in
+runs/23. Its violations lay where runs/23's had, only more of them: 138 in the 10 um square at (210, 100), 126
+at (340, 90), 44 at (220, 100), 34 at (340, 100) and 29 at (250, 90), that is, the channel under groups 1 and 2
+and the pin edges of banks 3 and 4 beside it. The clock at the global route of the route stage, against
+runs/23's: taps 282.5 to 283.2 ps at SS (281.8 to 284.5), SRAM clock pins 347.1 to 414.9 ps (347.0 to 416.8),
+top registers 339.8 to 447.1 ps (340.3 to 449.4).
+
+The last pass's strips stage put strips along the whole of two SRAM pin edges (bank 4's east edge and filter RAM
+2's east edge, on M4 where the pins are), and its search for cells near 407 violations tested every cell of
+the die against every violation; it had not finished that search after several minutes, and the run was
+stopped there. The top was not built, so this run has no top sign-off, own checks or hand-off.
+
+The strips stage now leaves a 0.2 um gap beside every signal pin on a strip's layer, and files the violations
+by 10 um bucket so that each cell is tested against the few near it. Trial P runs that stage by hand on this
+run's last-pass database (``eco_setup_routed.odb``, 407 violations), 8 threads::
+
+    Strip on M4 along the east edge of u_crossbar.u_bank_4.u_sram: 343744 12960 343844 96960, in 4 pieces between its pins
+    Strip on M4 along the east edge of u_filter_ram_2.u_sram: 311890 51840 311990 98640, in 3 pieces between its pins
+    Cells beside violations away from the macros: 152 moved aside, 179 moved by legalization
