@@ -163,8 +163,9 @@ The repeaters went into 767dc39 and the make signoff below.
 make signoff of 6a98462, continued at 0b84269
 ---------------------------------------------
 
-The clone /work build folder of this run began at 666e5b8 with the group's stages alone (group layout and
-views, 20:14 to 21:06, identical to runs/23's group: same Liberty, LEF, netlist and SPEF but for the date line).
+The run's clone and build folder began empty at 666e5b8 with the group's stages alone (layout and views, about
+50 minutes), which came out identical to runs/23's group: the same Liberty, LEF and netlist, and the same SPEF
+but for its date line.
 ``make signoff`` then started at 767dc39 and was stopped twice in the top's route stage by trial K (above); it
 was started again at 6a98462, whose flow is 666e5b8's with the trunk leg repeaters, and found the group's
 stages and the top's up to the shift-mode stage current. The clone was brought to 0b84269 (the strips stage of
@@ -191,8 +192,8 @@ top registers 339.8 to 447.1 ps (340.3 to 449.4).
 
 The last pass's strips stage put strips along the whole of two SRAM pin edges (bank 4's east edge and filter RAM
 2's east edge, on M4 where the pins are), and its search for cells near 407 violations tested every cell of
-the die against every violation; it had not finished that search after several minutes, and the run was
-stopped there. The top was not built, so this run has no top sign-off, own checks or hand-off.
+the die against every violation; it had not finished that search about 6 minutes after the stage began, and
+the run was stopped there. The top was not built, so this run has no top sign-off, own checks or hand-off.
 
 The strips stage now leaves a 0.2 um gap beside every signal pin on a strip's layer, and files the violations
 by 10 um bucket so that each cell is tested against the few near it. Trial P runs that stage by hand on this
