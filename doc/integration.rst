@@ -211,7 +211,9 @@ clocks with ``scan_mode`` = 0 and ``scan_en`` = 0.
 
 The 20 chains hold 30,691 flops, and each shifted through in as many cycles as
 it has flops (final database of 620e87f, runs/13); a group's four chains hold
-6,470 of them (signed-off group of 53e41b3, runs/18). The length of each chain
+6,470 of them (group of 53e41b3, runs/18; the chains of the signed-off group of
+runs/23 were flushed by ``make group-scan-shift`` there, and their lengths were
+not recounted for this table). The length of each chain
 is set at scan insertion and can be read from the netlist. The state of the
 block after shift mode is undefined until a core reset.
 
@@ -230,7 +232,7 @@ those straps is outside it.
 ===========  =====  ==============================================
 Level        Share  Measured
 ===========  =====  ==============================================
-canrx_group  1.0 %  0.15 % (sign-off, layout of 53e41b3, runs/18)
+canrx_group  1.0 %  0.149 % (sign-off, layout of c9e9995, runs/23)
 canrx        2.0 %  1.01 % (sign-off, runs/22), estimate
 ===========  =====  ==============================================
 
@@ -252,7 +254,7 @@ judged against the measured figure.
 Sign-off's power of the whole block in the bench workload at TT is 77.4 mW
 (runs/22), an estimate since it rests on the SRAM models. The standard cells
 of the top take 29.73 mW at full load and 3.80 mW idle (12.77 %, runs/22),
-and a group of 53e41b3 4.57 mW and 0.127 mW (2.77 %, runs/18). The split by clock domain is in the plan (section Power).
+and the signed-off group 4.5685 mW and 0.1268 mW (2.78 %, runs/23). The split by clock domain is in the plan (section Power).
 
 Keep-outs and layers
 ====================
@@ -311,10 +313,13 @@ What is not signed off
 The group is signed off. The ``make signoff`` of c9e9995 (runs/23) built it
 from an empty folder with a wider shift-mode hold window between its two clock
 pins and signed it off (SIGNOFF PASS, setup +4.1 ps at SS, hold +10.9 ps at
-FF); the project's own checks of the group pass on it. Its release run
+FF); the project's own checks of the group pass on it, and the same group,
+built again in runs/24, passed sign-off again there. Its release run
 (``--release``) last passed in runs/22, on the group before that change. The
-top is not signed off, and the top of runs/23 was not built: its last ECO pass
-stopped OpenROAD (runs/23). The top's latest layout is that of the
+top is not signed off. No top was built in runs/23 or runs/24: their last ECO
+passes kept 18 and 407 router violations in the channel under groups 1 and 2
+and at the pin edges of banks 3 and 4, and each stopped in the stage that
+routes them again. The top's latest layout is that of the
 ``make signoff`` of 7a046d2 (runs/22), from which the top's hand-off views and
 the figures in this document come, on the group of runs/22. It ended SIGNOFF
 FAIL with 29 checks passed and these misses:
@@ -325,13 +330,18 @@ FAIL with 29 checks passed and these misses:
   of filter RAM 2 (y = 98.640 um). The GDS holds no SRAM layout, so the chip's
   DRC with the real SRAMs decides whether they are errors there. The flow's
   last ECO pass now routes such nets again beside strips along the SRAM
-  edges (runs/23).
+  edges and moves cells aside at violations away from them; on runs/23's
+  last-pass database that passed sign-off's routing check (runs/24).
 - The project's clock check: the top's flops reach 404.1 ps at SS against
   350 ps, with 87.8 ps of skew at SS and 82.6 ps at FF against 80 ps, and the
-  clock slew is 109.1 ps at TT against 60 ps at one trunk node.
+  clock slew is 109.1 ps at TT against 60 ps at one trunk node. The trunk
+  now has a repeater on each leg from the center node for that slew, which
+  no routed top has yet.
 - The project's flat timing: shift-mode hold inside the groups misses by
   14.1 ps at FF, from can_clk to core_clk registers. It binds only in shift
-  mode at FF; the functional mode passes flat (setup +16.1 ps at SS).
+  mode at FF; the functional mode passes flat (setup +16.1 ps at SS). The
+  group now keeps 55 ps more shift-mode hold from can_clk to core_clk
+  (runs/23), and flat timing has not been run on that group.
 
 Setup (+16.1 ps at SS), hold at every corner in both modes, slew and
 capacitance, drc and lvs on the GDS, gate-level simulation, IR drop, power and
