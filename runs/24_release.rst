@@ -202,3 +202,22 @@ run's last-pass database (``eco_setup_routed.odb``, 407 violations), 8 threads::
     Strip on M4 along the east edge of u_crossbar.u_bank_4.u_sram: 343744 12960 343844 96960, in 4 pieces between its pins
     Strip on M4 along the east edge of u_filter_ram_2.u_sram: 311890 51840 311990 98640, in 3 pieces between its pins
     Cells beside violations away from the macros: 152 moved aside, 179 moved by legalization
+
+Trial P's route after the moves and strips, by pass: 13550, 1173, 713, 178, 90, 43, 43, 23, 23, 9, 9::
+
+    Router violations after the strips in func mode: 9 after the pass numbered 10, with 471 nets routed again beside 12 strips, left in the database
+
+Five of the nine are M3 wire ends against the strip along filter RAM 2's north edge, which the stage removes.
+The other four are between signal nets on M6 at x 342 to 344 um, y 88 to 90 um, over bank 4's pin edge under
+group 2 (one of them against VSS). Sign-off was started on trial P's database, with a GDS streamed from it, as a
+trial of its own (not a ``make signoff``); its result was not in when this record was written.
+
+What is open after this run
+---------------------------
+
+- The top's routing. The ECO passes of this layout put more buffers into the channel under groups 1 and 2 and
+  beside the pin edges of banks 3 and 4 than runs/23's did, and the violations gather there. The strips stage
+  took the last pass from 407 to 4 real violations (trial P), but the cause, the channel's height against the
+  group's bank pin field and where the ECO passes' buffers land, has no fix.
+- The top's setup margin after the last pass's sizing was +2.2 ps at SS, against +24.7 ps in runs/23.
+- A root buffer hangs on a trunk leg repeater's output (review table).

@@ -24,8 +24,11 @@ Since then the top's flow has changed in two places (runs/24):
   routing their nets again, and strips each SRAM edge from the violation's layer up to M4. On runs/23's
   last-pass database, which kept 18 violations, sign-off's routing check then passed (trial O).
 
-A `make signoff` of these changes (runs/24) is under way at the time of writing; its record will give its
-figures. CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
+The `make signoff` of these changes (runs/24) built the group again, identical to runs/23's and signed off
+again, but not the top. Its ECO passes left 418, 278 and 407 router violations in the channel under groups 1
+and 2 and at the pin edges of banks 3 and 4, and its last pass's strips stage was stopped, since it stripped
+whole SRAM pin edges and searched for nearby cells too slowly. Both are mended (205aee4). Run by hand on that
+pass's database, the stage left 9 violations, 4 of them real, on M6 over bank 4's pin edge (runs/24, trial P). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
 folder (exit 0); the later commits change documents and records only. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
@@ -82,11 +85,11 @@ from that layout. The RTL is frozen at commit 274a552.
 
 Open, each with its row in signoff/pending, or its item below:
 
-- The top's routing. runs/22's top kept 2 router markers at SRAM edges, and runs/23's last ECO pass kept 18
-  violations, 14 of them in the channel under group 1 where its long nets, bank pins and input registers meet.
-  The strips stage of 0b84269 cleared that database at sign-off's routing check (runs/24, trial O), but no
-  `make signoff` has yet ended with it. With no routing row in signoff/pending, a top whose routing still
-  fails ends SIGNOFF FAIL.
+- The top's routing. runs/22's top kept 2 router markers at SRAM edges. The last ECO pass kept 18 violations
+  in runs/23 and 407 in runs/24, in the channel under groups 1 and 2, where long nets, bank pins, input
+  registers and the ECO passes' buffers meet, and at the banks' pin edges beside it. The strips stage cleared
+  runs/23's database at sign-off's routing check (trial O) and took runs/24's to 4 real violations (trial P).
+  With no routing row in signoff/pending, a top whose routing still fails ends SIGNOFF FAIL.
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
   run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
