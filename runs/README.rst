@@ -61,6 +61,11 @@ Run   Tree                          Level                  Stage         WNS (ps
 23    c7f2399, trial G              canrx                  routing       n/a        n/a       n/a        n/a       7      n/a          23
 24    c7f2399 pass, trial H         canrx                  strips        n/a        n/a       n/a        n/a       88     n/a          24
 24    c7f2399 pass, trial I         canrx                  strips        n/a        n/a       n/a        n/a       300    n/a          24
+24    c7f2399 pass, trial O         canrx                  routing       n/a        n/a       n/a        n/a       0      n/a          24
+24    6a98462, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        24
+24    6a98462, make signoff         canrx                  global route  +9.0       0         +0.8 (FF)  0         n/a    n/a          24
+24    0b84269, make signoff         canrx                  last pass     +2.2       0         +4.6 (FF)  n/a       407    n/a          24
+24    runs/24 pass, trial P         canrx                  strips        n/a        n/a       n/a        n/a       9      n/a          24
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
@@ -111,4 +116,7 @@ row is the route stage's extraction, with the route stage's 11 violations in the
 not built at c7f2399 either, whose last pass stopped in its strips stage; trial G ran 0292c31's strips stage by
 hand on that pass's database and left 7 markers at sign-off's routing check (runs/23). Trial G's DRC column is that check's
 markers, and the DRC column of run 24's trials H and I the router's own count after their last pass (I was
-stopped after its eighth), on the same database (runs/24).
+stopped after its eighth), on the same database (runs/24). Run 24's trial O row is sign-off's routing check on the
+same database; the make signoff rows are the group's sign-off (the same layout as run 23's) and the top's
+route stage and last ECO pass, whose DRC column is the router's count; trial P's is the router's count after
+the mended strips stage on that pass's database (runs/24).
