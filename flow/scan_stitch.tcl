@@ -79,6 +79,17 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     lappend chain_members $members
   }
 
+  # The last chain ends where the order ends, and a first stage there would drive the scan_out port. In the top
+  # of runs/24 the cfg_clk chain ended on u_cfg_bridge.u_alive_sync.sync_stage1, whose second stage synthesis
+  # had named alive_seen, and sign-off's crossings check failed on it. Such a flop trades places with the one
+  # before it.
+  set chain_members [lmap members $chain_members {
+    if {[llength $members] > 1 && [string match *sync_stage1* [[lindex $members end] getName]]} {
+      set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+    }
+    set members
+  }]
+
   foreach chain $chains members $chain_members {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set previous [$scan_in getNet]
