@@ -209,8 +209,40 @@ Trial P's route after the moves and strips, by pass: 13550, 1173, 713, 178, 90, 
 
 Five of the nine are M3 wire ends against the strip along filter RAM 2's north edge, which the stage removes.
 The other four are between signal nets on M6 at x 342 to 344 um, y 88 to 90 um, over bank 4's pin edge under
-group 2 (one of them against VSS). Sign-off was started on trial P's database, with a GDS streamed from it, as a
-trial of its own (not a ``make signoff``); its result was not in when this record was written.
+group 2 (one of them against VSS). Sign-off ran on trial P's database, with a GDS streamed from it by flow/canrx/stream.py and the group's run of
+this make signoff for its levels check, as a trial of its own (not a ``make signoff``, 36 minutes)::
+
+    FAIL  crossings    7 of 8 items passed, 278 s
+            fail synchroniser/u_cfg_bridge.request_level: u_cfg_bridge.core_alive to u_cfg_bridge.u_alive_sync.sync_stage1: stage 1 of 2 (u_cfg_bridge.u_alive_sync.sync_stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[3], u_cfg_bridge.alive_seen
+    FAIL  lvs          6 of 7 items passed, 442 s
+            fail shorts: 2 shorts: VSS to _01581_, _01311_ to _01580_ to net12263 to net12659
+    FAIL  electrical   7 of 13 items passed, 1128 s
+            fail slew/func/SS: 63 pins over; worst _34810_/A1 3.262 ns (at most 0.32), _35795_/A1 3.262 ns (at most 0.32)
+    FAIL  slack        31 of 36 items passed, 1129 s
+            fail setup/func/SS: -0.96753 ns (at least 0), u_crossbar.group_input[0].head_data_q[126]$_DFFE_PP_/QN to u_crossbar.bank_port[7].data[126]$_DFFE_PP_/D; 13 of 13624 endpoints miss, by 6.013 ns in all
+            fail hold/func/FF: -0.016426 ns (at least 0), u_crossbar.group_input[3].tail_addr[4]$_DFFE_PP_/QN to u_crossbar.group_input[2].tail_data[47]$_DFFE_PP_/SI; 1 of 13568 endpoints miss, by 0.01643 ns in all
+    FAIL  clocks       11 of 13 items passed, 1771 s
+            fail slew/func/TT: 67.645 ps (at most 60), u_crossbar.bank_port[4].data[91]$_DFFE_PP_/CLK; 1 of 4811 pins over
+    FAIL  routing      4 of 6 items passed, 2118 s
+            fail shorts: 4 shorts: VSS to _01581_ on M6 at 343.020 88.132 um, _01311_ to net12263 on M6 at 342.900 90.000 um, ...
+    SIGNOFF FAIL canrx (not signed off): 23 passed; failed: crossings, routing, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+What the trial shows:
+
+- The trunk leg repeaters took the clock slew miss off the trunk. Sign-off's worst clock pin at TT is now one
+  register's clock pin at 67.6 ps (1 of 4,811), where runs/22 had 109.1 ps at the half node's input.
+- The 4 M6 shorts over bank 4's pin edge are the router's 4 real violations.
+- The slew of 3.26 ns lies on net13006, a BUFx5 (place13006 at x 249.2 um) driving four loads at x 350 to
+  356 um. It is not one of the shorted nets, and its cause was not traced. The setup misses (13 endpoints at
+  SS, worst -967.5 ps into bank port 7's write data) were not traced either. The last pass's sizing had read
+  +2.2 ps before its route, so they come with the route of the pass or the strips stage.
+- The cfg_clk scan chain ends on the first stage of a synchronizer, whose second stage synthesis named
+  ``alive_seen``. The stitcher kept first stages off the end of every chain but the last; c1e1729 mends that.
+  No top has been built with it yet. runs/22's chain order happened not to end there.
+- Power 77.6 mW, IR drop, drc, grid, gate-level simulation, parasitics, macros, levels and the other checks
+  passed, and the group's run of this make signoff passed (SIGNOFF PASS 28).
+
+The own checks of the project were not run on this database.
 
 What is open after this run
 ---------------------------
