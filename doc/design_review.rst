@@ -533,7 +533,9 @@ in shift mode.
        transition at SS and sign-off's 60 ps at TT, and the clock checks
        measure both.
      - Trial J of runs/24 (tree-stage estimate at SS: 38.1 to 38.8 ps at the
-       half nodes against 109.0 ps); top-clocks of the make signoff of runs/24
+       half nodes against 109.0 ps); sign-off of trial P's routed database
+       (runs/24): the worst clock pin at TT is one register's, 67.6 ps, and
+       no trunk pin is over 60 ps
    * - Leg repeater: branches hang on its output
      - The repeater's output has the center node's polarity, so the rule
        that hangs a branch on the nearest upright node can pick it, and its

@@ -28,8 +28,12 @@ The `make signoff` of these changes (runs/24) built the group again, identical t
 again, but not the top. Its ECO passes left 418, 278 and 407 router violations in the channel under groups 1
 and 2 and at the pin edges of banks 3 and 4, and its last pass's strips stage was stopped, since it stripped
 whole SRAM pin edges and searched for nearby cells too slowly. Both are mended (205aee4). Run by hand on that
-pass's database, the stage left 9 violations, 4 of them real, on M6 over bank 4's pin edge (runs/24, trial P). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
-folder (exit 0); the later commits change documents and records only. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
+pass's database, the stage left 9 violations, 4 of them real, on M6 over bank 4's pin edge (runs/24, trial P).
+Sign-off of that database ended SIGNOFF FAIL with 23 checks passed. It failed routing and lvs on those 4
+shorts, and slack, electrical and the record on a 3.26 ns slew and -967.5 ps of setup at SS, whose cause was
+not traced. Crossings failed because a scan chain ends on a synchronizer's first stage, which c1e1729 mends.
+Clocks failed on one register's clock slew at TT (67.6 ps). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
+folder (exit 0), and again on c1e1729; the later commits change documents and records only. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
@@ -96,9 +100,10 @@ Open, each with its row in signoff/pending, or its item below:
   The trunk from the southwest pin reaches its taps at about 260 ps on routed wires, and a register behind a
   gate, a buffer and a leaf lands about 100 ps later (doc/plan.rst, section Core clock trunk). The skew (87.8
   ps at SS, 82.6 ps at FF in runs/22) goes with it.
-- The clock slew at TT is 109.1 ps (runs/22), at the input of the trunk's half node, which the center node
-  drove over 116 um without a repeater. 767dc39 puts a BUFx12f halfway along each leg (38 ps at SS on the
-  tree stage's estimate, runs/24 trial J); no routed top has it yet.
+- The clock slew at TT was 109.1 ps (runs/22), at the input of the trunk's half node, which the center node
+  drove over 116 um without a repeater. 767dc39 puts a BUFx12f halfway along each leg. On trial P's routed
+  database sign-off's worst clock pin at TT is then one register's clock pin at 67.6 ps, 1 of 4,811 pins
+  (runs/24), so the trunk is no longer the worst, and the leaf's slew is still over 60 ps.
 - Flat shift-mode hold inside the groups, -14.1 ps at FF in runs/22 (-16.2 ps in runs/21, -61.4 ps in
   runs/14), from can_clk to core_clk registers, where the scan clock reaches the group's two clock pins
   further apart than the group's 30 ps window. The group now keeps 55 ps more hold from can_clk to core_clk
