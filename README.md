@@ -33,7 +33,8 @@ Sign-off of that database ended SIGNOFF FAIL with 23 checks passed. It failed ro
 shorts, and slack, electrical and the record on a 3.26 ns slew and -967.5 ps of setup at SS, whose cause was
 not traced. Crossings failed because a scan chain ends on a synchronizer's first stage, which c1e1729 mends.
 Clocks failed on one register's clock slew at TT (67.6 ps). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
-folder (exit 0), and again on c1e1729; the later commits change documents and records only. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
+folder (exit 0), and again on c1e1729; the later commits change documents and records only. Figures below
+name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
