@@ -66,6 +66,7 @@ Run   Tree                          Level                  Stage         WNS (ps
 24    6a98462, make signoff         canrx                  global route  +9.0       0         +0.8 (FF)  0         n/a    n/a          24
 24    0b84269, make signoff         canrx                  last pass     +2.2       0         +4.6 (FF)  n/a       407    n/a          24
 24    runs/24 pass, trial P         canrx                  strips        n/a        n/a       n/a        n/a       9      n/a          24
+24    runs/24 pass, trial P         canrx                  sign-off      -967.5     -6,013    -16.4 (FF) n/a       4      n/a          24
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
