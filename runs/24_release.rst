@@ -233,9 +233,11 @@ What the trial shows:
   register's clock pin at 67.6 ps (1 of 4,811), where runs/22 had 109.1 ps at the half node's input.
 - The 4 M6 shorts over bank 4's pin edge are the router's 4 real violations.
 - The slew of 3.26 ns lies on net13006, a BUFx5 (place13006 at x 249.2 um) driving four loads at x 350 to
-  356 um. It is not one of the shorted nets, and its cause was not traced. The setup misses (13 endpoints at
-  SS, worst -967.5 ps into bank port 7's write data) were not traced either. The last pass's sizing had read
-  +2.2 ps before its route, so they come with the route of the pass or the strips stage.
+  356 um, 107 um away. It is not one of the shorted nets. Its wire in trial P's database is 349 um of M2 and
+  501 um of M3, with 10 and 19 um of M4 and M5: the router took it round the SRAMs on the two most resistive
+  layers, about eight times its span. The strips stage's global route runs without timing, and this net was
+  among those it routed again. The setup misses (13 endpoints at SS, worst -967.5 ps into bank port 7's write
+  data) were not traced. The last pass's sizing had read +2.2 ps before its route.
 - The cfg_clk scan chain ends on the first stage of a synchronizer, whose second stage synthesis named
   ``alive_seen``. The stitcher kept first stages off the end of every chain but the last; c1e1729 mends that.
   No top has been built with it yet. runs/22's chain order happened not to end there.
