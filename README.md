@@ -30,8 +30,8 @@ and 2 and at the pin edges of banks 3 and 4, and its last pass's strips stage wa
 whole SRAM pin edges and searched for nearby cells too slowly. Both are mended (205aee4). Run by hand on that
 pass's database, the stage left 9 violations, 4 of them real, on M6 over bank 4's pin edge (runs/24, trial P).
 Sign-off of that database ended SIGNOFF FAIL with 23 checks passed. It failed routing and lvs on those 4
-shorts, and slack, electrical and the record on a 3.26 ns slew and -967.5 ps of setup at SS, whose cause was
-not traced. Crossings failed because a scan chain ends on a synchronizer's first stage, which c1e1729 mends.
+shorts, and slack, electrical and the record on -967.5 ps of setup at SS (not traced) and a 3.26 ns slew on a
+net that the stage routed again round the SRAMs on M2 and M3, 850 um for a 107 um span. Crossings failed because a scan chain ends on a synchronizer's first stage, which c1e1729 mends.
 Clocks failed on one register's clock slew at TT (67.6 ps). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
 folder (exit 0), and again on c1e1729; the later commits change documents and records only. Figures below
 name their run; every top figure rests on the abstract SRAM models and is an estimate.
