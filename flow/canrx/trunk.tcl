@@ -110,6 +110,7 @@ set step [expr {$run / $stages}]
 # Each node is {x y net stages length}, with the number of stages and the trunk's length in um from the mux to it.
 set previous $core_net
 set trunk_nodes {}
+set trunk_repeater_nets {}
 for {set k 0} {$k < $stages} {incr k} {
   set distance [expr {$k * $step}]
   if {$distance <= $leg} {
@@ -143,7 +144,9 @@ foreach half {0 1} {
     set repeater [trunk_buffer clock_trunk_leg_$half $middle_x $channel_y $::env(TRUNK_LEG_REPEATER)]
     [$repeater findITerm A] connect $feed
     set feed [[$repeater findITerm Y] getNet]
-    lappend trunk_nodes [list $middle_x $channel_y $feed [expr {$stages + 1}] [expr {$run + $leg_length / 2}]]
+    # The repeater drives its half node alone. As a node that branches could take, it had clock_root_3 hung on
+    # leg 1's repeater in runs/24's tree stage, loading the middle of the leg.
+    lappend trunk_repeater_nets $feed
   }
   set quad [trunk_buffer clock_trunk_half_$half [lindex $quad_nodes $half] $channel_y]
   [$quad findITerm A] connect $feed
@@ -174,6 +177,9 @@ create_ndr -name clock_trunk -width [list M6 $trunk_width M7 $trunk_width] \
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach node $trunk_nodes {
   [lindex $node 2] setNonDefaultRule $trunk_rule
+}
+foreach net $trunk_repeater_nets {
+  $net setNonDefaultRule $trunk_rule
 }
 $core_net setNonDefaultRule $trunk_rule
 puts [format "Clock trunk: %d stages to the center over %.1f um, nodes at x %s on the line at y %.2f um" \
