@@ -372,3 +372,13 @@ slvt-selftest:
 
 # Hand-off views and the full sign-off
 include flow/handoff.mk
+
+# Layer figures of the top's global route (flow/canrx/wire_rc.tcl), fitted to the extraction of the routed top
+# before its ECO passes: route.odb and route.spef of the build, described by WIRE_RC_SOURCE in the file's header
+WIRE_RC_SOURCE ?= the extraction of the routed top of $(shell git rev-parse --short HEAD) (route stage, before its ECO passes)
+.PHONY: top-wire-rc
+top-wire-rc:
+	$(OPENROAD) -python -no_splash -exit scripts/wire_rc/lengths.py $(BUILD)/canrx/route.odb \
+	  $(BUILD)/canrx/wire_rc_lengths.csv
+	python3 scripts/wire_rc/fit.py $(BUILD)/canrx/wire_rc_lengths.csv $(BUILD)/canrx/route.spef flow/canrx/wire_rc.tcl \
+	  "$(WIRE_RC_SOURCE)"

@@ -91,18 +91,25 @@ canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP
 # Repeaters go in at global route on nets over 160 um: a wire on M2 and M3 (41 ohm and 0.17 fF per um) alone
 # takes 0.9 x 41 x 0.17e-3 x 160^2 = 160 ps of slew there, half the 320 ps limit at SS, which leaves the other
 # half to the driver.
-canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_ADJUSTMENT=0 SETUP_MARGIN=10 \
-  HOLD_MARGIN=8 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 ROUTE_MAX_WIRE=160 $(canrx.fill) \
-  $(canrx.threads)
-canrx.route.sources = flow/canrx/clock_report.tcl
+# The global route's repairs aim at what the ECO passes would otherwise repair on the routed wires. On runs/24's
+# routed top, with the layers' fitted figures (flow/canrx/wire_rc.tcl), the global route's estimate put 1,509 pins
+# within 20 % of the slew limit where the extraction put 1,590 within the ECO's 10 %, and 216 endpoints within
+# 12 ps of hold where the extraction put 445 (4,421 within 20 ps, so a wider hold margin would buffer thousands
+# of endpoints); its setup read -8.2 ps at SS where the extraction read -74.1 ps. The ECO passes of that run then
+# put in 573 slew buffers and 278 hold buffers on the routed top and left 418 router violations. So the slew
+# margin here is 20 %, hold is repaired to the ECO's 12 ps, and setup to 30 ps, about half the gap.
+canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_ADJUSTMENT=0 SETUP_MARGIN=30 \
+  HOLD_MARGIN=12 ROUTE_SLEW_MARGIN=20 ROUTE_SLACK_FLOOR=-30 HOLD_SHIFT_INPUTS= ROUTE_PASSES=20 ROUTE_MAX_WIRE=160 \
+  $(canrx.fill) $(canrx.threads)
+canrx.route.sources = flow/canrx/clock_report.tcl flow/canrx/wire_rc.tcl
 
 # Hold on the extracted route, functional mode then shift mode, and a last functional pass
 canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= ECO_ROUTE_PASSES=10 \
   ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 canrx.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx.eco)
 canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=shift $(canrx.eco)
-canrx.eco_func.sources = flow/eco_route.tcl flow/eco_write.tcl
-canrx.eco_shift.sources = flow/eco_route.tcl flow/eco_write.tcl
+canrx.eco_func.sources = flow/canrx/wire_rc.tcl flow/eco_route.tcl flow/eco_write.tcl
+canrx.eco_shift.sources = flow/canrx/wire_rc.tcl flow/eco_route.tcl flow/eco_write.tcl
 canrx.eco_shift.products = shift.odb shift.spef
 # A last functional pass, on the extraction of the shift pass's route. It sizes for setup against a 30 ps margin
 # by cell size, threshold voltage and pin order only (ECO_SETUP_MOVES=sizing), so that it makes no net whose
@@ -125,7 +132,8 @@ canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO
   ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 # The pass runs flow/canrx/eco.tcl through flow/canrx/eco_setup.tcl, which leaves pin swaps out of its setup
 # repair while nets are held.
-canrx.eco_setup.sources = flow/canrx/eco.tcl flow/eco_route.tcl flow/eco_strips.tcl flow/eco_write.tcl
+canrx.eco_setup.sources = flow/canrx/eco.tcl flow/canrx/wire_rc.tcl flow/eco_route.tcl flow/eco_strips.tcl \
+  flow/eco_write.tcl
 canrx.eco_setup.products = final.odb final.spef final.def final.v
 
 # Final figures, with the trunk's taps at each corner

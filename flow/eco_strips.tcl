@@ -133,15 +133,6 @@ proc strip_pieces {macro edge layer area} {
   }]
 }
 
-set obstructions {}
-dict for {key area} $strips {
-  lassign $key name edge layer
-  set pieces [strip_pieces [$block findInst $name] $edge $layer $area]
-  puts "Strip on $layer along the $edge edge of $name: $area, in [llength $pieces] pieces between its pins"
-  foreach piece $pieces {
-    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece]
-  }
-}
 global_route -start_incremental
 
 # Cells at violations away from the macros
@@ -226,12 +217,49 @@ if {[dict size $nudged]} {
   puts "Cells beside violations away from the macros: [dict size $nudged] moved aside, $shifted moved by\
     legalization"
 }
+# Routed length of nets by name, from the router's own report
+proc routed_lengths {nets} {
+  # Named nets are found by the timer's exact lookup, since its patterns miss names with escaped brackets.
+  set found [lmap net $nets {sta::find_net [$net getName]}]
+  utl::redirectStringBegin
+  report_wire_length -net $found -detailed_route
+  set text [utl::redirectStringEnd]
+  set lengths {}
+  foreach {match name length} [regexp -all -inline -line {Net (\S+) detailed route wire length: ([0-9.]+)um} $text] {
+    dict set lengths [string map {\\ {}} $name] $length
+  }
+  return $lengths
+}
+set routed {}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    lappend routed $net
   }
 }
+set lengths [routed_lengths $routed]
+if {[dict size $lengths] != [llength $routed]} {
+  error "the router reported the length of [dict size $lengths] of the [llength $routed] routed nets"
+}
+foreach net $routed {
+  odb::dbWire_destroy [$net getWire]
+}
 global_route -end_incremental
+
+# Strips for the detailed router only
+# The global router reads obstructions when it takes the routed layout in (global_route -start_incremental), and
+# a 0.1 um strip then took the capacity of every gcell along the edge on its layer: on runs/24's last pass the
+# nets routed again beside such strips detoured round the SRAMs, one of them 850 um on M2 and M3 for a 107 um
+# span, with 3.26 ns of slew and -967.5 ps of setup at sign-off (trial P). Made after the global route, the
+# strips keep the detailed router off the edges only.
+set obstructions {}
+dict for {key area} $strips {
+  lassign $key name edge layer
+  set pieces [strip_pieces [$block findInst $name] $edge $layer $area]
+  puts "Strip on $layer along the $edge edge of $name: $area, in [llength $pieces] pieces between its pins"
+  foreach piece $pieces {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece]
+  }
+}
 detailed_route -output_drc $out/reports/eco_${pass}_drc.rpt -droute_end_iter $passes -verbose 1
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
@@ -241,5 +269,24 @@ set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $
 close $file
 puts "Router violations after the strips in $mode mode: $violations after the pass numbered $passes, with\
   [dict size $nets] nets routed again beside [dict size $strips] strips, left in the database"
+
+# Length of the nets routed again, against their wires before
+set after [routed_lengths $routed]
+set grown [lsort -real -decreasing -index 0 [lmap net $routed {
+  set name [string map {\\ {}} [$net getName]]
+  set now [expr {[dict exists $after $name] ? [dict get $after $name] : 0.0}]
+  list [expr {$now - [dict get $lengths $name]}] $name [dict get $lengths $name] $now
+}]]
+set long 0
+foreach item $grown {
+  if {[lindex $item 0] > 20} {
+    incr long
+  }
+}
+puts "Nets routed again: [llength $grown], $long of them more than 20 um longer than before"
+foreach item [lrange $grown 0 4] {
+  lassign $item delta name before now
+  puts [format "  %s: %.1f um, before %.1f um" $name $now $before]
+}
 
 source flow/eco_write.tcl

@@ -10,6 +10,8 @@ set mode $::env(MODE)
 set pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne "" ? $::env(ECO_PASS) : $mode}]
 set ::env(ECO_PASS) $pass
 source $platform/setRC.tcl
+# New nets are priced by the global route with the layers' figures fitted to an extraction of the routed top.
+source flow/canrx/wire_rc.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

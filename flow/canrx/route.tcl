@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 shift_hold_budgets
 source $platform/setRC.tcl
+# The signal layers' figures fitted to an extraction of the routed top (flow/canrx/wire_rc.tcl). With the kit's
+# figures the global route of runs/24's routed top read setup +9.0 ps at SS and hold +0.8 ps at FF where its
+# extraction read -74.1 and -16.8 ps; with the fitted ones -8.2 and +0.6 ps. The rest of the gap lies in the
+# routes themselves, and the margins below allow for it.
+source flow/canrx/wire_rc.tcl
 source flow/canrx/clock_report.tcl
 set block [ord::get_db_block]
 
@@ -31,7 +36,7 @@ report_corner_slack global_route
 # ROUTE_MAX_WIRE. The scan enable, constant in this mode, is freed for the electrical repair, since the resizer
 # skips constant nets.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $::env(ROUTE_MAX_WIRE)
+repair_design -max_wire_length $::env(ROUTE_MAX_WIRE) -slew_margin $::env(ROUTE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
