@@ -544,10 +544,11 @@ in shift mode.
        half node's input at about 48 ps at SS with one root there (58 ps at
        24 ohm per um), and that leg's taps about 3 ps later.
      - Medium
-     - Open. The fix is to leave the repeaters out of the nodes that branches
-       can take, so each repeater drives its half node alone.
+     - The repeaters are left out of the nodes that branches can take, so
+       each repeater drives its half node alone (60665cd). Their nets keep
+       the trunk's wiring rule.
      - Clock-tree stage of runs/24 (the loads of clock_trunk_leg_1_out);
-       top-clocks of runs/24 for the slew that results
+       the tree stage of runs/25 for the fix
    * - Leg repeater: slot node inputs at SS
      - The tree stage puts the slot nodes' inputs at 52.5 ps at SS with the
        repeaters, and the routed trunk has run about 20 to 24 ohm per um

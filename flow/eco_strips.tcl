@@ -200,7 +200,20 @@ if {[dict size $nudged]} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x - 4 * [[$inst getMaster] getWidth] / 5}] $y
   }
+  # Every other placed cell is held firm while the moved ones are legalized, as in the ECO passes, so that only
+  # they move and fewer nets are routed again: on runs/24's last pass, legalization had moved 179 cells beside
+  # the 152 moved aside, and their 471 nets were routed again (trial Q).
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $nudged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   set shifted 0
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
@@ -246,11 +259,12 @@ foreach net $routed {
 global_route -end_incremental
 
 # Strips for the detailed router only
-# The global router reads obstructions when it takes the routed layout in (global_route -start_incremental), and
-# a 0.1 um strip then took the capacity of every gcell along the edge on its layer: on runs/24's last pass the
-# nets routed again beside such strips detoured round the SRAMs, one of them 850 um on M2 and M3 for a 107 um
-# span, with 3.26 ns of slew and -967.5 ps of setup at sign-off (trial P). Made after the global route, the
-# strips keep the detailed router off the edges only.
+# The strips are made once the global router has taken the routed layout in (global_route -start_incremental),
+# so that they keep only the detailed router off the edges. Made before it, on runs/24's last pass, they left 9
+# violations (trial P), and after it 3 (trial Q). Either way some of the nets routed again detour round the
+# SRAMs where the channel is full: one of 850 um for a 107 um span in trial P, with 3.26 ns of slew and -967.5 ps
+# of setup at sign-off, and 62 of 471 nets more than 20 um longer than before in trial Q, up to 1,074 um for
+# 155 um. The stage reports the nets that grew.
 set obstructions {}
 dict for {key area} $strips {
   lassign $key name edge layer
