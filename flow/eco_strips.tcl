@@ -182,6 +182,17 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAP* [$master getName]]} continue
   if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+  # A cell on a clock net stays, so that no clock wire is routed again unless a violation names it, since the
+  # stage repairs no timing. Sign-off of trial P's database read 67.6 ps of clock slew at TT at a register of
+  # bank port 4, in the pair column beside bank 4's stripped edge, and -16.4 ps of hold at FF at a scan input;
+  # whether the stage had routed their clock nets again was not traced.
+  set on_clock 0
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {$on_clock} continue
   foreach window [dict get $buckets $key] {
     lassign $window wx0 wy0 wx1 wy1
     if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
@@ -297,7 +308,8 @@ foreach item $grown {
     incr long
   }
 }
-puts "Nets routed again: [llength $grown], $long of them more than 20 um longer than before"
+set clocks [llength [lsearch -all [lmap net $routed {$net getSigType}] CLOCK]]
+puts "Nets routed again: [llength $grown], $clocks of them clock nets, $long more than 20 um longer than before"
 foreach item [lrange $grown 0 4] {
   lassign $item delta name before now
   puts [format "  %s: %.1f um, before %.1f um" $name $now $before]
