@@ -686,6 +686,39 @@ rules left sign-off's routing check with 2 markers at bank 4's west edge
 (trial M, strips on M3 and M4 only) and no violation at that edge in the
 router's report with M2 to M4 there (trial N) (runs/24).
 
+The make signoff of runs/24 put 573 slew buffers and 278 hold buffers into
+the routed top in its first ECO pass, and its three passes left 418, 278 and
+407 router violations, nearly all in the channel under groups 1 and 2 at the
+groups' bank pins and at banks 2 and 4. On that run's routed top before the ECO
+passes, the global route's estimate read setup +9.0 ps at SS and hold +0.8 ps
+at FF where the extraction read -74.1 and -16.8 ps, so the route stage left
+to the ECO passes most of what they then put into the routed layout. Two
+changes move that work ahead of the detailed route (runs/25):
+
+- The route stage and the ECO passes price wires with the signal layers'
+  resistance and capacitance fitted to that extraction (``make top-wire-rc``,
+  flow/canrx/wire_rc.tcl; 4,703 sampled nets). The fit puts the capacitance of
+  M4, M6 and M7 25 to 41 % above the kit's figures once the vias' share is
+  counted, and the resistance of M2 36 % below. With it the estimate read
+  -8.2 ps, so the figures explain about a fifth of the setup gap and the
+  routes themselves the rest.
+- The route stage repairs to the margins that the ECO passes work to on the
+  extraction. With the fitted figures, the estimate put 1,509 pins within 20 %
+  of the slew limit where the extraction put 1,590 within the ECO's 10 %, so
+  its slew margin is 20 %. Hold is repaired to the ECO's 12 ps (the estimate
+  put 216 endpoints there against the extraction's 445; 4,421 lie within
+  20 ps, so a wider margin would buffer thousands), and setup to 30 ps, about
+  half the remaining gap.
+
+The strips stage was changed three ways. Its strips are made after the global
+router has read the layout, so only the detailed router sees them (3 violations
+on runs/24's last pass, all against the strips it removes, against trial P's
+9, trial Q). The cells that it moves aside are legalized with every other cell
+held firm, and no cell on a clock net is moved, since the stage repairs no
+timing. Some nets routed again still detour round the SRAMs where the channel
+is full: in trial Q 62 of 471 were more than 20 um longer than before, up to
+1,074 um for 155 um, and the stage now reports them.
+
 Group port budgets
 ==================
 

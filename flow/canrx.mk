@@ -34,8 +34,9 @@ canrx.scan =
 canrx.place = PLACE_DENSITY=0.45 PLACE_MAX_WIRE=120 PLACE_SLEW_MARGIN=10 PLACE_SETUP_MARGIN=30 \
   SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3'
 
-# Every layout stage of the top runs on eight threads.
-canrx.threads = THREADS=8
+# Every layout stage of the top runs on twelve threads (eight up to runs/24), so that its route stage and three
+# ECO passes, about four hours on eight, fit a working session; runs repeat at a fixed count.
+canrx.threads = THREADS=12
 
 # Clock trees
 # Clock wires are estimated at 16 ohm and 0.16 fF per um, fitted on the extraction of the clean build of 9ca7087
