@@ -67,7 +67,7 @@ canrx.cts = CORNERS='SS FF' SCAN_CHAINS='core_clk {0 1 2} cfg_clk 3' \
   CLOCK_BRANCH_LADDER='BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
   CLOCK_LEAF_LADDER='BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
   GATE_REACH=60 COLUMN_PITCH= SETUP_MARGIN=30 HOLD_MARGIN=8 REPAIR_MAX_WIRE=120 HOLD_SHIFT_INPUTS= $(canrx.threads)
-canrx.cts.sources = flow/canrx/columns.tcl flow/canrx/trunk.tcl flow/canrx/clock_report.tcl
+canrx.cts.sources = flow/scan_end.tcl flow/canrx/columns.tcl flow/canrx/trunk.tcl flow/canrx/clock_report.tcl
 
 # Hold of the shift mode before routing, after the scan clock is balanced at the groups' can_clk pins by SLVT
 # buffers in front of the can muxes, to a sum of the SS and FF gaps under SCAN_BALANCE_PS

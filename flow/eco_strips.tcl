@@ -211,20 +211,7 @@ if {[dict size $nudged]} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x - 4 * [[$inst getMaster] getWidth] / 5}] $y
   }
-  # Every other placed cell is held firm while the moved ones are legalized, as in the ECO passes, so that only
-  # they move and fewer nets are routed again: on runs/24's last pass, legalization had moved 179 cells beside
-  # the 152 moved aside, and their 471 nets were routed again (trial Q).
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $nudged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
   set shifted 0
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
@@ -238,8 +225,8 @@ if {[dict size $nudged]} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
-  puts "Cells beside violations away from the macros: [dict size $nudged] moved aside, $shifted moved by\
-    legalization"
+  puts "Cells beside violations away from the macros: [dict size $nudged] moved aside; $shifted, these included, moved\
+    after legalization"
 }
 # Routed length of nets by name, from the router's own report
 proc routed_lengths {nets} {

@@ -5,6 +5,11 @@ source flow/load_corners.tcl
 read_sdc constraints/${level}_func.sdc
 source $platform/setRC.tcl
 
+# Scan chain ends
+# The top's stitch left its cfg_clk chain on two synchronizers' first stages (runs/25); the fix lies here, ahead of
+# the trees, since flow/scan_stitch.tcl is a placement input of the signed-off group as well.
+source flow/scan_end.tcl
+
 # Clock wire estimate
 # Every clock net above the leaves takes double spacing, with which extraction gave the trunk on M6 and M7 about
 # 12 ohm and 0.10 fF per um, against 0.15 to 0.18 fF in the layers' own estimate.
