@@ -23,6 +23,7 @@ if {[llength $read] / 8 != $listed} {
 }
 set strips {}
 set nets {}
+set clocks_kept {}
 foreach {match type sources x0 y0 x1 y1 layer} $read {
   set named {}
   set macro ""
@@ -38,7 +39,12 @@ foreach {match type sources x0 y0 x1 y1 layer} $read {
       if {$net eq "NULL"} {
         error "violation $type on $layer names the net $name, which the database lacks"
       }
-      if {![$net isSpecial]} {
+      # A clock net keeps its wires: routed again, it can detour like any net, and the stage repairs no timing
+      # (trial S of runs/25: clock_mid_group_1_7_out from 38.6 to 530.5 um). Its violation is left to the other
+      # net that the violation names.
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clocks_kept [$net getName]
+      } elseif {![$net isSpecial]} {
         dict set nets $net 1
         lappend named [$net getName]
       }
@@ -82,9 +88,10 @@ foreach {match type sources x0 y0 x1 y1 layer} $read {
     dict set strips [list [$macro getName] $edge $strip_layer] $area
   }
 }
-if {![dict size $nets]} {
-  error "the router's $listed violations name no signal net"
+if {![dict size $nets] && ![llength $clocks_kept]} {
+  error "the router's $listed violations name no net"
 }
+puts "Clock nets named in violations and kept as routed: [llength [lsort -unique $clocks_kept]]"
 
 # Pieces of a strip between the macro's pins on its layer
 # A strip across an SRAM's pin edge would shut its signal pins off, so it leaves a gap of 0.2 um on each side of

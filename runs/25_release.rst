@@ -63,8 +63,11 @@ P      205aee4: strips made before the global route                 13550, 1173,
                                                                     43, 23, 23, 9, 9                 M6)
 Q      9651f87: strips made after it                                ..., 601, 127, 65, 46, 46, ...,  3 (against
                                                                     12, 3, 3                         strips)
-R      e009a7c: and the other cells held firm while the moved       see below
-       ones are legalized
+R      e009a7c: and the other cells held firm while the moved       13682, 1234, 741, 207, 113,      30
+       ones are legalized                                           110, 85, 53, 48, 44, 30
+S      844ff4b: strips after the global route, no firm hold, no     11724, 909, 588, 207, 107, 72,   14 (6
+       cell on a clock net moved aside                              57, 57, 14, 14, 14               against
+                                                                                                     strips)
 =====  ===========================================================  ===============================  ==========
 
 Trial Q's three violations are all on M3 against the strip along filter RAM 2's north edge, which the stage
@@ -79,6 +82,22 @@ removes afterwards (y 98.689 to 98.740 um, 0.049 um from the RAM). Its stage rep
       net12655: 716.7 um, before 139.6 um
       net9762: 574.3 um, before 77.5 um
       net15392: 518.5 um, before 53.1 um
+
+Trial R moved the same 152 cells aside and 149 cells in all (the moved ones included) after legalization,
+against trial Q's 179, and left 30 violations; the firm hold was taken out again in 844ff4b. Its session then
+stopped after the detailed route (``[ERROR STA-0341] incomplete command at end of file``): the script had been
+edited on disk while it ran, and OpenROAD reads a script as it goes, so its last commands did not run. Every
+later trial ran from a copy of the script outside the repository, and no script of a running make was edited.
+
+Trial S moved 117 cells aside (no flop or clock cell among them) and left 14 violations, 6 of them against the
+strips. Its report shows the detours reach clock nets too, where a violation names them::
+
+    Router violations after the strips in func mode: 14 after the pass numbered 10, with 411 nets routed
+      again beside 12 strips, left in the database
+    Nets routed again: 411, 10 of them clock nets, 74 more than 20 um longer than before
+      net13047: 715.9 um, before 144.5 um
+      clock_mid_group_1_7_out: 530.5 um, before 38.6 um
+      net22418: 450.4 um, before 65.8 um
 
 So the strips were not what made trial P's detour (net13006, 850 um for a 107 um span): the nets routed again
 detour in the incremental global route wherever the channel is full, strips or not. Sign-off of trial P traced
@@ -104,3 +123,39 @@ first flat timing on that group:
   2 and 3. On runs/22's top and group the groups' worst was -14.1 ps.
 - shift mode at SS: setup +966.5 ps, hold +15.1 ps.
 - functional mode: setup -967.5 ps (the detoured net), hold +30.9 ps at SS, -16.3 ps at FF (the same scan input).
+
+Scan chain end
+--------------
+
+c1e1729 swapped a first stage at a chain's end with the flop before it. The placement of the make signoff of
+runs/25 showed the cfg_clk chain still ending on one, read back from ``scan_out[3]``::
+
+    0: output14509 BUFx2_ASAP7_75t_L via Y
+    1: u_cfg_bridge.u_alive_sync.sync_stage1$_DFF_P_ SDFHx1_ASAP7_75t_L via QN
+    2: u_cfg_bridge.u_ack_sync.sync_stage1$_DFF_P_ SDFHx1_ASAP7_75t_L via QN
+    3: u_cfg_bridge.alive_seen$_DFF_P_ SDFHx1_ASAP7_75t_L via QN
+
+Two first stages stood last, so the swap put the other one last. flow/scan_end.tcl (844ff4b), sourced at the
+start of the top's tree stage, moves the last flop of a chain that is not a first stage to its end and reads the
+chain back to confirm it; on that placement::
+
+    Scan chain of scan_out[3] ended on u_cfg_bridge.u_alive_sync.sync_stage1$_DFF_P_;
+      u_cfg_bridge.alive_seen$_DFF_P_ moved to its end
+
+It lies in the top's tree stage because flow/scan_stitch.tcl is a placement input of the signed-off group, and a
+change there builds the group again. The make signoff was stopped in the top's tree stage and started again at
+844ff4b, keeping every stage before it.
+
+Tree stage
+----------
+
+The tree stage of the make signoff (60665cd's trunk, restarted at 844ff4b) built the trunk with 6 stages to the
+center over 385.6 um, nodes at x 290.8, 175.0, 406.6, 117.1, 232.9, 348.7 and 464.5 um on the line at
+y 102.24 um. Each leg repeater's output net now drives only its half node, with the trunk's rule, read on
+``cts.odb``::
+
+    clock_trunk_leg_0 -> clock_trunk_leg_0_out: clock_trunk_half_0 rule clock_trunk
+    clock_trunk_leg_1 -> clock_trunk_leg_1_out: clock_trunk_half_1 rule clock_trunk
+
+The stage's own estimate: taps at 271.2 to 272.5 ps at SS (spread 1.2 ps) and 207.2 to 208.3 ps at FF; top
+registers 299.2 to 402.7 ps at SS (skew 103.6 ps) and 218.5 to 293.1 ps at FF (74.6 ps).
