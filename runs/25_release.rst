@@ -68,6 +68,10 @@ R      e009a7c: and the other cells held firm while the moved       13682, 1234,
 S      844ff4b: strips after the global route, no firm hold, no     11724, 909, 588, 207, 107, 72,   14 (6
        cell on a clock net moved aside                              57, 57, 14, 14, 14               against
                                                                                                      strips)
+T      Q's script with the incremental global route allowed to      8997, 2027, 1495, 991, 751,      stopped
+       overflow and given no congestion iterations                  496, 448
+U      97e95af: as S, and clock nets named in violations keep       see below
+       their wires
 =====  ===========================================================  ===============================  ==========
 
 Trial Q's three violations are all on M3 against the strip along filter RAM 2's north edge, which the stage
@@ -98,6 +102,11 @@ strips. Its report shows the detours reach clock nets too, where a violation nam
       net13047: 715.9 um, before 144.5 um
       clock_mid_group_1_7_out: 530.5 um, before 38.6 um
       net22418: 450.4 um, before 65.8 um
+
+Trial T asked whether the detours would go if the incremental global route kept each net's first route and
+left the overflow to the detailed router (``global_route -start_incremental`` and ``-end_incremental`` with
+``-allow_congestion -congestion_iterations 0``). On 3 threads it stood at 448 violations after pass 6, where Q
+stood at 46, and it was stopped there.
 
 So the strips were not what made trial P's detour (net13006, 850 um for a 107 um span): the nets routed again
 detour in the incremental global route wherever the channel is full, strips or not. Sign-off of trial P traced
