@@ -70,8 +70,10 @@ S      844ff4b: strips after the global route, no firm hold, no     11724, 909, 
                                                                                                      strips)
 T      Q's script with the incremental global route allowed to      8997, 2027, 1495, 991, 751,      stopped
        overflow and given no congestion iterations                  496, 448
-U      97e95af: as S, and clock nets named in violations keep       see below
-       their wires
+U      97e95af: as S, and clock nets named in violations keep       11658, 939, 587, 193, 107, 77,   13
+       their wires                                                  59, 54, 54, 13, 13
+V      1ba52aa: as U, and cells on clock nets held firm while the   see below
+       moved cells are legalized
 =====  ===========================================================  ===============================  ==========
 
 Trial Q's three violations are all on M3 against the strip along filter RAM 2's north edge, which the stage
@@ -102,6 +104,11 @@ strips. Its report shows the detours reach clock nets too, where a violation nam
       net13047: 715.9 um, before 144.5 um
       clock_mid_group_1_7_out: 530.5 um, before 38.6 um
       net22418: 450.4 um, before 65.8 um
+
+Trial U kept 6 clock nets that violations named as they were routed, and still routed 4 clock nets again,
+clock_mid_group_1_7_out among them (531.3 um, before 38.6 um): legalization had moved cells on clock nets that
+were not moved aside, 9 cells in all beside the 117. 1ba52aa holds the cells on clock nets firm while the others
+are legalized (trial V).
 
 Trial T asked whether the detours would go if the incremental global route kept each net's first route and
 left the overflow to the detailed router (``global_route -start_incremental`` and ``-end_incremental`` with
