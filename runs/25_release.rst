@@ -175,3 +175,44 @@ y 102.24 um. Each leg repeater's output net now drives only its half node, with 
 
 The stage's own estimate: taps at 271.2 to 272.5 ps at SS (spread 1.2 ps) and 207.2 to 208.3 ps at FF; top
 registers 299.2 to 402.7 ps at SS (skew 103.6 ps) and 218.5 to 293.1 ps at FF (74.6 ps).
+
+make signoff (runs/25)
+----------------------
+
+A clean clone of 60665cd with an empty build folder ran ``make signoff``, was brought to 6a3a7c1 while the
+group was building (its new files are inputs of the top's stages only, whose make starts after the group's),
+and was stopped in the top's tree stage and started again at 844ff4b (scan chain end), keeping every stage
+before it. The top's layout stages ran on 12 threads.
+
+The group came out byte-identical to runs/23's and runs/24's (netlist, DEF, LEF and the three Liberty views;
+the SPEF differs in its date line only) and signed off again::
+
+    SIGNOFF PASS canrx_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's route stage, with the fitted wire figures and the ECO passes' margins, against runs/24's:
+
+==========================================  ==============================  ==============================
+Route stage                                 runs/24                         runs/25
+==========================================  ==============================  ==============================
+First global route, SS / FF                 -268.2 ps / hold -21.6 ps       -170.4 ps / hold -34.9 ps
+Slew and long-wire repair                   914 buffers in 808 nets         1,647 buffers in 1,168 nets
+Hold repair                                 see runs/24                     906 and 285 hold buffers
+After repair, SS (the stage's estimate)     +9.0 ps, hold +27.0 ps          +10.1 ps, hold +36.2 ps
+Router violations after pass 20             11                              16
+==========================================  ==============================  ==============================
+
+and what its first ECO pass then found on the extraction of the routed top:
+
+==========================================  ==============================  ==============================
+Functional ECO pass, on the extraction      runs/24                         runs/25
+==========================================  ==============================  ==============================
+Setup at SS                                 -74.1 ps, TNS -7,249.9 ps       -56.5 ps, TNS -943.5 ps
+Hold at FF                                  -16.8 ps                        +1.9 ps
+Slew repair (10 % margin)                   457 nets, 573 buffers           205 nets, 260 buffers
+Hold repair (12 ps margin)                  413 endpoints, 278 buffers      251 endpoints, 29 buffers
+==========================================  ==============================  ==============================
+
+The route stage's estimate now reads the top's clock later than before: top registers 348.3 to 506.1 ps at SS
+(skew 157.8 ps), trunk taps 302.6 to 305.0 ps, SRAM clock pins 368.3 to 440.1 ps, where the same stage of
+runs/24 read taps at 282.5 to 283.2 ps, since the fitted M6 and M7 capacitance prices the trunk higher. The
+extraction's figures come with the finish stage.
