@@ -196,7 +196,7 @@ Route stage                                 runs/24                         runs
 ==========================================  ==============================  ==============================
 First global route, SS / FF                 -268.2 ps / hold -21.6 ps       -170.4 ps / hold -34.9 ps
 Slew and long-wire repair                   914 buffers in 808 nets         1,647 buffers in 1,168 nets
-Hold repair                                 see runs/24                     906 and 285 hold buffers
+Hold repair                                 276 and 91 hold buffers         906 and 285 hold buffers
 After repair, SS (the stage's estimate)     +9.0 ps, hold +27.0 ps          +10.1 ps, hold +36.2 ps
 Router violations after pass 20             11                              16
 ==========================================  ==============================  ==============================
