@@ -218,24 +218,7 @@ if {[dict size $nudged]} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x - 4 * [[$inst getMaster] getWidth] / 5}] $y
   }
-  # Cells on clock nets are held firm while the others are legalized, since legalization moved clock buffers
-  # too, and their nets were then routed again (trial U of runs/25: clock_mid_group_1_7_out from 38.6 to
-  # 531.3 um). Holding every other cell firm left 30 violations against 3 (trials R and Q).
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    foreach term [$inst getITerms] {
-      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-        break
-      }
-    }
-  }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
   set shifted 0
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
