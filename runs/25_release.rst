@@ -72,8 +72,8 @@ T      Q's script with the incremental global route allowed to      8997, 2027, 
        overflow and given no congestion iterations                  496, 448
 U      97e95af: as S, and clock nets named in violations keep       11658, 939, 587, 193, 107, 77,   13
        their wires                                                  59, 54, 54, 13, 13
-V      1ba52aa: as U, and cells on clock nets held firm while the   see below
-       moved cells are legalized
+V      1ba52aa: as U, and cells on clock nets held firm while the   12053, 2180, 1584, 1054, 713,    stopped
+       moved cells are legalized (3 threads)                        547, 443, 386, 353
 =====  ===========================================================  ===============================  ==========
 
 Trial Q's three violations are all on M3 against the strip along filter RAM 2's north edge, which the stage
@@ -107,8 +107,11 @@ strips. Its report shows the detours reach clock nets too, where a violation nam
 
 Trial U kept 6 clock nets that violations named as they were routed, and still routed 4 clock nets again,
 clock_mid_group_1_7_out among them (531.3 um, before 38.6 um): legalization had moved cells on clock nets that
-were not moved aside, 9 cells in all beside the 117. 1ba52aa holds the cells on clock nets firm while the others
-are legalized (trial V).
+were not moved aside, 9 cells in all beside the 117. 1ba52aa held the cells on clock nets firm while the others
+were legalized (trial V, 3 threads like U): it stood at 353 violations after pass 8 against U's 54, was stopped,
+and was taken out again in eddf87b. The stage that the make signoff runs is therefore trial U's (97e95af): no
+cell on a clock net is moved aside and no clock net that a violation names is routed again, while a clock
+cell that legalization moves still has its nets routed again.
 
 Trial T asked whether the detours would go if the incremental global route kept each net's first route and
 left the overflow to the detailed router (``global_route -start_incremental`` and ``-end_incremental`` with
