@@ -710,14 +710,16 @@ changes move that work ahead of the detailed route (runs/25):
   20 ps, so a wider margin would buffer thousands), and setup to 30 ps, about
   half the remaining gap.
 
-The strips stage was changed three ways. Its strips are made after the global
+The strips stage was changed twice. Its strips are made after the global
 router has read the layout, so only the detailed router sees them (3 violations
 on runs/24's last pass, all against the strips it removes, against trial P's
-9, trial Q). The cells that it moves aside are legalized with every other cell
-held firm, and no cell on a clock net is moved, since the stage repairs no
-timing. Some nets routed again still detour round the SRAMs where the channel
-is full: in trial Q 62 of 471 were more than 20 um longer than before, up to
-1,074 um for 155 um, and the stage now reports them.
+9, trial Q). Of the cells beside violations away from the macros,
+no cell on a clock net is moved aside, and a clock net that a violation names
+keeps its wires, since the stage repairs no timing. Some nets routed again still
+detour round the SRAMs where the channel is full: in trial Q 62 of 471 were
+more than 20 um longer than before, up to 1,074 um for 155 um, and in trial U
+74 of 405, one a clock net whose buffer legalization had moved (38.6 to
+531.3 um). The stage reports them; the detours are not fixed (runs/25).
 
 Group port budgets
 ==================
