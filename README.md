@@ -92,9 +92,10 @@ Open, each with its row in signoff/pending, or its item below:
 
 - The top's routing. runs/22's top kept 2 router markers at SRAM edges. The last ECO pass kept 18 violations
   in runs/23 and 407 in runs/24, in the channel under groups 1 and 2, where long nets, bank pins, input
-  registers and the ECO passes' buffers meet, and at the banks' pin edges beside it. The strips stage cleared
-  runs/23's database at sign-off's routing check (trial O) and took runs/24's to 4 real violations (trial P).
-  With no routing row in signoff/pending, a top whose routing still fails ends SIGNOFF FAIL.
+  registers and the ECO passes' buffers meet, and at the banks' pin edges beside it. The route stage now does
+  more of the repair before the detailed route (runs/25), and the strips stage routes what a pass leaves
+  again; nets that it routes again can detour round the SRAMs (see above). With no routing row in
+  signoff/pending, a top whose routing still fails ends SIGNOFF FAIL.
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
   run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
@@ -107,9 +108,9 @@ Open, each with its row in signoff/pending, or its item below:
   (runs/24), so the trunk is no longer the worst, and the leaf's slew is still over 60 ps.
 - Flat shift-mode hold inside the groups, -14.1 ps at FF in runs/22 (-16.2 ps in runs/21, -61.4 ps in
   runs/14), from can_clk to core_clk registers, where the scan clock reaches the group's two clock pins
-  further apart than the group's 30 ps window. The group now keeps 55 ps more hold from can_clk to core_clk
-  in shift mode (615 hold buffers before routing against 226, runs/23); no top has been built on that group,
-  so flat timing has not been run on it.
+  further apart than the group's 30 ps window. On the group with the wider window, flat timing of trial P's
+  top (runs/24's database, read in runs/25) reads -1.5 ps in group 1 and +4.5 to +7.4 ps in the others, and
+  -16.3 ps at one of the top's own scan inputs, the hold miss that sign-off of that database read.
 - Release 1.0: a `make signoff` of the release flow from an empty build folder with both levels passing, then
   `signoff run ... --release` on both levels.
 
