@@ -219,3 +219,28 @@ The route stage's estimate now reads the top's clock later than before: top regi
 (skew 157.8 ps), trunk taps 302.6 to 305.0 ps, SRAM clock pins 368.3 to 440.1 ps, where the same stage of
 runs/24 read taps at 282.5 to 283.2 ps, since the fitted M6 and M7 capacitance prices the trunk higher. The
 extraction's figures come with the finish stage.
+
+The later passes, on the extraction of each pass's routed top:
+
+- Shift pass: setup +983.2 ps at SS, hold +11.3 ps at SS and +5.5 ps at FF; no repair, since the session's
+  global route missed pins of 1 net (EST-0026); 0 router violations.
+- Last functional pass: setup -39.6 ps at SS (TNS -444.9 ps), sized in 8 rounds to +26.1 ps; 7 hold buffers
+  at 28 endpoints; 3 repeaters on nets over the slew limit; 109 nets routed again, 0 router violations, so the
+  strips stage did not run.
+
+Router violations left by the detailed routes, runs/24 against runs/25: route stage 11 and 16, functional
+pass 418 and 0, shift pass 278 and 0, last pass 407 and 0.
+
+The finish stage's figures on the final extraction (the stage's own, not sign-off's): setup +18.8 ps at SS,
+hold +11.3 ps at FF, worst clock slew at TT 58.4 ps (``u_filter_ram_0.head_row[1]``), 37,683 cells (16,153
+buffers, 4.5 % SLVT), 53,087.3 um2 in 98,075.2 um2 of core (54.5 %). Clock arrivals at SS (TT, FF):
+
+- trunk taps 261.0 to 271.9 ps, spread 10.9 ps (11.0, 11.3 ps)
+- group core_clk pins 289.4 to 300.8 ps (TT 241.3 to 252.8, FF 218.7 to 230.4)
+- SRAM clock pins 323.4 to 404.2 ps: banks 323.4 to 336.0 ps, filter RAMs 382.8 to 404.2 ps
+- top registers 321.2 to 467.5 ps, mean 369.0 ps, skew 146.3 ps (147.5 ps at TT, 152.8 ps at FF)
+- registers facing the groups 328.6 to 410.6 ps
+
+The top registers' latest arrival and skew are worse than runs/22's (404.1 ps, 87.8 ps), while the taps are
+earlier (261.0 ps against 259.0 to 261.2 ps) and spread 10.9 ps against 2.2 ps. Where the late registers lie
+was not traced in this session.
