@@ -5,10 +5,6 @@ source flow/load_corners.tcl
 read_sdc constraints/${level}_func.sdc
 source $platform/setRC.tcl
 
-# Scan chain ends
-# The top's stitch left its cfg_clk chain on two synchronizers' first stages (runs/25); the fix lies here, ahead of
-# the trees, since flow/scan_stitch.tcl is a placement input of the signed-off group as well.
-source flow/scan_end.tcl
 
 # Clock wire estimate
 # Every clock net above the leaves takes double spacing, with which extraction gave the trunk on M6 and M7 about
@@ -698,6 +694,13 @@ while {1} {
   set repeaters $left
 }
 puts "Scan repeaters removed: $removed of $found"
+
+# Scan chain ends
+# The chains stitched again in leaf order above can end on a synchronizer's first stage, and so did the top's
+# placement stitch (runs/25), so the ends are mended here, after the last stitch. The fix lies in this stage,
+# since flow/scan_stitch.tcl is a placement input of the signed-off group as well. In runs/25 it ran ahead of
+# the leaf-order stitch, which undid it, and sign-off's crossings check failed on u_cfg_bridge.u_alive_sync.
+source flow/scan_end.tcl
 
 # Port budgets against the built trees
 set ::clock_tree_built 1
