@@ -244,3 +244,39 @@ buffers, 4.5 % SLVT), 53,087.3 um2 in 98,075.2 um2 of core (54.5 %). Clock arriv
 The top registers' latest arrival and skew are worse than runs/22's (404.1 ps, 87.8 ps), while the taps are
 earlier (261.0 ps against 259.0 to 261.2 ps) and spread 10.9 ps against 2.2 ps. Where the late registers lie
 was not traced in this session.
+
+Sign-off of the top (make signoff, runs/25)
+-------------------------------------------
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 568 s
+            fail slew/func/FF: 3 pins over; worst eco_repeater_224437/A 0.3288 ns (at most 0.32),
+              _32606_/B1 0.3284 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 569 s
+    PASS  clocks       13 of 13 items passed, 1010 s
+    FAIL  crossings    7 of 8 items passed, 1022 s
+            fail synchroniser/u_cfg_bridge.request_level: u_cfg_bridge.core_alive to
+              u_cfg_bridge.u_alive_sync.sync_stage1: stage 1 of 2 (u_cfg_bridge.u_alive_sync.sync_stage1) must
+              feed one flip-flop of its own clock and nothing else, and feeds scan_out[3], u_cfg_bridge.alive_seen
+    PASS  lvs          7 of 7 items passed, 1296 s
+    PASS  routing      6 of 6 items passed, 1489 s
+    PASS  drc          3 of 3 items passed, 1513 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL canrx (not signed off): 28 passed; failed: crossings, electrical; not applicable: frozen,
+      antenna, rebuilt, faults
+
+Figures: setup +18.8 ps at SS, hold +5.5 ps, clock slew at TT 58.4 ps, power 77.612 mW, 27,710 timed
+endpoints, cell area 5,382 um2 (sign-off's count), wire 902,680 um.
+
+Crossings: the final netlist has ``output14509 (.A(_04828_), .Y(scan_out[3]))``, where ``_04828_`` is the
+first stage's QN, and the first stage's SI takes ``alive_seen``'s QN. The tree stage's fix had run at its
+start, and the stage stitches the chains again by clock leaf later (``Scan chain 3 on cfg_clk: 87 flops in
+leaf order``), which put the first stage last again. ebe462d sources flow/scan_end.tcl after that stitch; on
+runs/25's ``cts.odb`` it moved ``alive_seen`` to the end. No top has been built with it.
+
+Own checks on this top: ``top-scan-shift`` PASS (20 chains, 30,691 flops), ``top-slvt`` PASS (4.46 %),
+``flat-timing`` FAIL on one endpoint at -0.0 ps in shift mode at FF (functional setup +20.2 ps, hold +10.9 ps
+at FF; shift hold +17.1 ps at SS), ``top-clocks`` FAIL: top registers 467.5 ps and SRAM clock pins 403.4 ps at
+SS against 350, top skew 146.3 ps against 80; group flops 416.4 to 428.0 ps, group skew 30.9 ps, port
+registers 74.5 to 92.4 ps, can_clk 163.3 to 163.5 ps, all within their limits.

@@ -8,33 +8,51 @@ as two levels: the channel-group partition `canrx_group` (four channels), harden
 four times, and the top `canrx` with the eight 256x128 message banks, the four 64x256 filter RAMs,
 the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with its regional gates.
 
-![Top, final layout of the make signoff of 7a046d2 (runs/22) with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
+![Top, final layout of the make signoff of runs/25 with the clock nets drawn and the M8 and M9 mesh hidden](runs/canrx_clock.png)
 
-The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off in the `make signoff`
-of runs/23 (SIGNOFF PASS, 28 passed: setup +4.1 ps at SS, hold +10.9 ps at FF), and every own check of the
-group passes there. No top has been signed off on the current flow. The last complete top is that of runs/22
+The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off: the `make signoff`
+of runs/25 built it again from an empty folder, byte-identical to the group of runs/23 and runs/24, and signed
+it off again (SIGNOFF PASS, 28 passed: setup +4.1 ps at SS, hold +10.9 ps at FF); every own check of the group
+passed in runs/23. No top has been signed off on the current flow. The last complete top is that of runs/22
 (7a046d2), which ended SIGNOFF FAIL on the routing check alone, with 2 router markers at SRAM edges, and failed
-two own checks: the clock check and flat shift-mode hold. The top's figures below come from that run.
+two own checks: the clock check and flat shift-mode hold. The top's figures in the table below come from that
+run unless a row names another.
 
-Since then the top's flow has changed in two places (runs/24):
+The top's flow has changed since runs/22 in these places (runs/24, runs/25):
 
-- The trunk has a non-inverting BUFx12f halfway along each 116 um leg from the center node to the half nodes.
-  The tree stage's estimate puts the half nodes' input slew at 38 ps at SS, against 109 ps without (trial J).
-- The last ECO pass's strips stage moves the cells beside violations away from the macros aside before
-  routing their nets again, and strips each SRAM edge from the violation's layer up to M4. On runs/23's
-  last-pass database, which kept 18 violations, sign-off's routing check then passed (trial O).
+- The trunk has a non-inverting BUFx12f halfway along each 116 um leg from the center node to the half nodes,
+  and each drives its half node alone (60665cd).
+- The route stage prices wires with the signal layers' figures fitted to the routed top's extraction
+  (`make top-wire-rc`), and repairs to the margins that the ECO passes work to (slew 20 % on its estimate,
+  hold 12 ps, setup 30 ps). On runs/24's routed top the old estimate read setup +9.0 ps where the extraction
+  read -74.1 ps, and the first ECO pass then put 573 slew and 278 hold buffers into the routed layout and left
+  418 router violations. In the `make signoff` of runs/25 the same pass found setup at -56.5 ps (TNS -943.5
+  against -7,249.9 ps), put in 260 slew and 29 hold buffers, and left no router violation.
+- The last ECO pass's strips stage routes a pass's leftover violations again beside strips along the SRAM
+  edges, which only the detailed router sees, and moves cells beside violations away from the macros aside;
+  it moves no cell on a clock net and keeps the wires of clock nets that violations name. Some nets that it
+  routes again detour round the SRAMs (trials P to U of runs/24 and runs/25); it reports them, and the
+  detours are not fixed. On trial P's database (runs/24) such a detour made -967.5 ps of setup.
+- A scan chain that ends on a synchronizer's first stage has its last other flop moved to its end in the
+  top's tree stage (844ff4b); placement's swap of c1e1729 had left the cfg_clk chain on two first stages.
 
-The `make signoff` of these changes (runs/24) built the group again, identical to runs/23's and signed off
-again, but not the top. Its ECO passes left 418, 278 and 407 router violations in the channel under groups 1
-and 2 and at the pin edges of banks 3 and 4, and its last pass's strips stage was stopped, since it stripped
-whole SRAM pin edges and searched for nearby cells too slowly. Both are mended (205aee4). Run by hand on that
-pass's database, the stage left 9 violations, 4 of them real, on M6 over bank 4's pin edge (runs/24, trial P).
-Sign-off of that database ended SIGNOFF FAIL with 23 checks passed. It failed routing and lvs on those 4
-shorts, and slack, electrical and the record on -967.5 ps of setup at SS (not traced) and a 3.26 ns slew on a
-net that the stage routed again round the SRAMs on M2 and M3, 850 um for a 107 um span. Crossings failed because a scan chain ends on a synchronizer's first stage, which c1e1729 mends.
-Clocks failed on one register's clock slew at TT (67.6 ps). CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4784dd with an empty HOME and build
-folder (exit 0), and again on c1e1729; the later commits change documents and records only. Figures below
-name their run; every top figure rests on the abstract SRAM models and is an estimate.
+The `make signoff` of runs/25 (begun at 60665cd, started again at 844ff4b) built the top with these changes.
+Its three ECO passes left no router violation, and sign-off of that top ended SIGNOFF FAIL with 28 checks
+passed, among them routing, lvs, drc, slack (setup +18.8 ps at SS, hold +5.5 ps), clocks (worst clock slew at
+TT 58.4 ps), IR drop, power (77.6 mW) and the record. It failed two checks:
+
+- crossings: the cfg_clk scan chain still ends on `u_cfg_bridge.u_alive_sync.sync_stage1`. The tree stage's
+  fix ran ahead of the stage's own leaf-order stitch, which undid it; ebe462d moves it after that stitch
+  (checked on runs/25's `cts.odb`, not yet on a built top).
+- electrical: 3 pins over the slew limit at FF, worst 0.3288 ns against 0.32 at `eco_repeater_224437/A`, a
+  repeater that the last pass put in (not traced further).
+
+Of the project's own checks on that top, scan flush and the SLVT count pass; flat timing passes but for one
+endpoint at -0.0 ps in shift mode at FF; the clock check fails on the thrice-missed insertion (top registers
+467.5 ps, SRAM clock pins 403.4 ps at SS) and on skew (146.3 ps at SS against 80), worse than runs/22's.
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 2f65083 with an empty HOME and build folder
+(exit 0). Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
