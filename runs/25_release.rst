@@ -1,4 +1,4 @@
-Wire figures of the top's route stage, strips trials, and make signoff of 9f6d1fe
+Wire figures of the top's route stage, strips trials, and make signoff of 844ff4b
 =================================================================================
 
 Every top figure rests on the abstract SRAM models and is an estimate. Figures are at SS unless a corner is

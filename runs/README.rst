@@ -67,6 +67,12 @@ Run   Tree                          Level                  Stage         WNS (ps
 24    0b84269, make signoff         canrx                  last pass     +2.2       0         +4.6 (FF)  n/a       407    n/a          24
 24    runs/24 pass, trial P         canrx                  strips        n/a        n/a       n/a        n/a       9      n/a          24
 24    runs/24 pass, trial P         canrx                  sign-off      -967.5     -6,013    -16.4 (FF) n/a       4      n/a          24
+25    runs/24 pass, trials Q to V   canrx                  strips        n/a        n/a       n/a        n/a       3-353  n/a          25
+25    844ff4b, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        25
+25    844ff4b, make signoff         canrx                  global route  +10.1      0         +11.4 (FF) 0         n/a    n/a          25
+25    844ff4b, make signoff         canrx                  routed        -56.5      -943.5    +1.9 (FF)  n/a       16     n/a          25
+25    844ff4b, make signoff         canrx                  last pass     +26.1      0         +7.0 (FF)  n/a       0      n/a          25
+25    844ff4b, make signoff         canrx                  sign-off      +18.8      0         +5.5       n/a       0      5,382        25
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
@@ -120,4 +126,9 @@ markers, and the DRC column of run 24's trials H and I the router's own count af
 stopped after its eighth), on the same database (runs/24). Run 24's trial O row is sign-off's routing check on the
 same database; the make signoff rows are the group's sign-off (the same layout as run 23's) and the top's
 route stage and last ECO pass, whose DRC column is the router's count; trial P's is the router's count after
-the mended strips stage on that pass's database (runs/24).
+the mended strips stage on that pass's database (runs/24). Run 25's strips row spans trials Q to V on runs/24's last-pass database,
+the router's count after each (3 to 353). Its make signoff rows are one clean clone begun at 60665cd and started
+again at 844ff4b in the top's tree stage: the group's sign-off (the same layout as run 23's), the top's route
+stage (its own estimate with the fitted wire figures), the first ECO pass's reading of the extraction (the DRC
+column the route stage's router count), the last pass after sizing, and the top's sign-off, SIGNOFF FAIL on
+crossings and electrical with 28 checks passed, whose hold is sign-off's worst (runs/25).
