@@ -210,9 +210,10 @@ a register and follows three rules.
 
 The can side sees words that the core side has already read until their read
 pointer has crossed back, two to three ``can_clk`` cycles later. With the
-group's filter and bank ports uncontended, a FIFO of ``INGEST_DEPTH`` (18) words never fills and
-a link streams back-to-back frames with ``ready`` high in every cycle after the
-first word.
+group's filter and bank ports uncontended, a FIFO of ``INGEST_DEPTH`` (18)
+words never fills and a link streams back-to-back frames with ``ready`` high in
+every cycle after the first word. This holds at the top's depth of 18; at
+smaller depths ``ready`` may fall for a few ``can_clk`` cycles.
 
 Frame format
 ------------
@@ -253,8 +254,9 @@ A frame is malformed when ``last`` comes before its expected final word, or
 when the expected final word lacks ``last``. A malformed frame is dropped and
 sets the format error bit of the channel. In the second case the receiver also
 drops the following words up to and including the next word with ``last``, and
-the word after that starts a new frame. A dropped frame changes nothing else
-that the host can see.
+the word after that starts a new frame. A frame whose expected final word lacks
+``last`` is malformed, even when the word that ends its drop run has ``abort``
+set. A dropped frame changes nothing else that the host can see.
 
 A frame that ends on header word 0 never reaches the filter, and no decision
 is made for it. With ``abort`` set on that word it is dropped silently, and
@@ -311,8 +313,9 @@ B[28:0]    ID2
 The extended identifier that is compared is header word 0 bits [28:0].
 
 An element with action 4 matches only when the identifier equals ID1 exactly,
-whatever its type, and selects dedicated buffer ID2[2:0] of the channel. A
-disabled element never matches.
+whatever its type, type 3 included, and selects dedicated buffer ID2[2:0] of
+the channel. An element with a disabled action never matches, nor does one of
+type 3 with action 1, 2 or 3.
 
 Walk and decision
 -----------------
@@ -338,8 +341,8 @@ status bit.
 
 A walk samples its channel's ``FLT_STD`` and ``FLT_EXT`` when it starts and
 uses those values to the end. ``FLT_GLOBAL`` is read when the header is taken
-for a frame decided without a walk, and in the last cycle of the walk
-otherwise. The filter index stored with the element is the index k of the
+for a frame decided without a walk, and otherwise in the cycle before the
+decision cycle. The filter index stored with the element is the index k of the
 matching element in its list, and with no match it is 0 with the no-match
 flag set.
 
@@ -653,10 +656,12 @@ Ordering and rate
 Read responses leave in AR order with their IDs echoed, and bursts do not
 interleave. The slave holds five read bursts, one in progress and four queued,
 and ``axi_arready`` is low while the queue is full. It takes the next AR while
-a burst streams. The R channel has the R register and a buffer of six beats,
-which is room for every beat in flight, so a low ``axi_rready`` stalls reads
-without loss. A status window or error beat waits until the message RAM beats
-ahead of it have returned, up to four cycles.
+a burst streams. A burst whose beats have all been sent no longer counts, and
+its beats wait in the R buffer, so with ``axi_rready`` low more than five
+bursts can be outstanding. The R channel has the R register and a buffer of six
+beats, which is room for every beat in flight, so a low ``axi_rready`` stalls
+reads without loss. A status window or error beat waits until the message RAM
+beats ahead of it have returned, up to four cycles.
 
 Write bursts are carried out one at a time in AW order, each answered by one B
 response. The slave holds one W beat ahead of its AW. The B response of a
@@ -669,7 +674,10 @@ Without contention the R register holds the first beat of a message RAM read
 from edge 5 after the AR handshake edge, and with ``axi_rready`` high the beat
 moves at edge 6. That edge count is ``host_first_beat_cycles``, with a limit
 of 6. Back-to-back message RAM bursts give one beat per cycle with no gap
-(``host_beat_gaps`` of 0) while ``axi_rready`` is high. A filter window beat
+(``host_beat_gaps`` of 0) while ``axi_rready`` is high. The exception is a beat
+that reads a word to which a group write is still queued in the crossbar,
+which waits for it (see Bank writes); group writes that have waited four cycles
+then go first, so the wait can last several cycles. A filter window beat
 holds the write engine until its row is written, so a burst into the filter
 window runs at about one beat every six cycles. A status window beat takes
 longer than a message RAM beat, and the bursts behind it wait to keep AR
@@ -687,9 +695,11 @@ block raises ``reg_ack`` when the access is done, with ``reg_rdata`` holding
 the read data while ``reg_ack`` is high (0 for a write). The master then drops
 ``reg_req``, the block drops ``reg_ack``, and the next ``reg_req`` rises only
 after ``reg_ack`` is low. An access crosses into ``core_clk`` and back, so
-``reg_ack`` rises 50 to 60 ns (5 or 6 ``cfg_clk`` cycles) after ``reg_req``
-when the AXI status window is quiet. Status window accesses that reached the
-register block first are served first, about 7 ns each.
+``reg_ack`` rises at the third ``cfg_clk`` edge after the edge that first
+samples ``reg_req`` high, or at the fourth when the acknowledge misses a
+synchronizer edge, when the AXI status window is quiet (30 to 50 ns after
+``reg_req``). Status window accesses that reached the register block first are
+served first, about 7 ns each.
 
 Register map
 ------------
@@ -1043,8 +1053,10 @@ CAN reset
 
 During a reset of ``can_rst_n_<p>`` the four links of group p hold ``ready``
 low, from at most 4 ``can_clk_p`` cycles after the pin falls. A frame whose
-final word moves before ``ready`` falls, or shortly before the pin falls, may
-be stored or dropped, and the outcome is free. Every other frame that is open
+final word moved before the pin fell is stored, unless contention at the
+group's filter or bank port still held some of its words in the ingest FIFO.
+Such a frame, and one whose final word moves after the pin falls and before
+``ready`` falls, may be stored or dropped. Every other frame that is open
 at the reset is lost. If the core side holds such a frame, the group aborts it
 in the filter and the store before it acknowledges the reset, so the frame is
 dropped without a status bit and its decision is still consumed. A

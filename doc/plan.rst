@@ -113,11 +113,14 @@ at edge 5. The beat is taken at edge 6, which is the limit of 6.
 Bank arbitration. The host wins a bank over the groups, except that a group
 request that has waited four cycles wins once, and groups take turns
 round-robin. A host burst walks through consecutive banks, so a group that
-meets it waits one cycle and the host sees no gap. The store commits an
+meets it waits one cycle and the host sees no gap, except at a beat that reads
+a word with a group write still queued, as below. The store commits an
 element two cycles after its word 0 has moved to the crossbar, which may be
 before the word is in the SRAM. A host read of a word to which a group write
 is still queued in the crossbar therefore waits for that write, so a read
 issued after a commit became visible always returns the committed element.
+Group writes that have waited four cycles then go first, so that wait can last
+several cycles.
 
 Memories
 ========

@@ -58,7 +58,7 @@ CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 2f65083 with an 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained host read, cycles without a beat | 0 | 0 | bench test=workload, 3214fd7 |
+| Sustained host read, cycles without a beat (except a beat that reads a word with a group write still queued in the crossbar, which waits for it) | 0 | 0 | bench test=workload, 3214fd7 |
 | First read beat after AR, uncontended | 6 cycles | 6 | bench test=latency, 3214fd7 |
 | Header decision, uncontended, from the word-0 handshake | 24 cycles | 23 (22 before the bench's register master moved off the clock edge) | bench test=latency, 3214fd7 |
 | Line / branch coverage (top bench, both levels) | 90 % | 99.8 % / 99.7 % (group alone 100 / 100 %) | sign-off's coverage check on 7d24141, runs/13 |
