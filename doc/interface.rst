@@ -246,9 +246,9 @@ Bad and malformed frames
 ------------------------
 
 The engine ends a bad frame with a word that has ``abort`` and ``last`` set.
-That frame is dropped without a status bit, wherever the abort word falls, and
-it is never counted as malformed. A word with ``abort`` set and ``last`` clear
-is taken as if ``last`` were set.
+That frame is dropped without a status bit, wherever the abort word falls up
+to the frame's expected final word, and it is never counted as malformed. A
+word with ``abort`` set and ``last`` clear is taken as if ``last`` were set.
 
 A frame is malformed when ``last`` comes before its expected final word, or
 when the expected final word lacks ``last``. A malformed frame is dropped and
