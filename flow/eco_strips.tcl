@@ -309,14 +309,16 @@ foreach item [lrange $grown 0 4] {
   puts [format "  %s: %.1f um, before %.1f um" $name $now $before]
 }
 
-# Violations that the strips' route leaves are routed again in rounds of their own (flow/eco_clean.tcl), which
-# write the pass's files in place of this session.
+# Violations that the strips' route leaves are routed again in rounds of their own (flow/eco_clean.tcl), but not
+# from here: this session and the three above it (the pass, its start again after RSZ-0074 and its route) keep
+# their databases while a child runs, and with a cleanup round below them the top's sessions took 46.8 GB, all a
+# 48 GB machine has (runs/26). The session writes its database, names it in a file for the pass's driver
+# (flow/canrx/eco_setup.tcl), which starts the cleanup once every session of the pass has ended, and exits.
 if {$violations > 0 && [info exists ::env(ECO_CLEAN_ROUNDS)] && $::env(ECO_CLEAN_ROUNDS) > 0} {
   write_db $out/eco_${pass}_strips.odb
-  set ::env(ECO_CLEAN_FROM) $out/eco_${pass}_strips.odb
-  set ::env(ECO_CLEAN_ROUND) 1
-  flush stdout
-  exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_clean.tcl >@ stdout 2>@ stderr
+  set file [open $out/eco_${pass}_clean_from.txt w]
+  puts $file $out/eco_${pass}_strips.odb
+  close $file
   exit 0
 }
 source flow/eco_write.tcl
