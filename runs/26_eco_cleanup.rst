@@ -103,5 +103,6 @@ Trial of the last pass (9d5f49f, same folder, 12 threads): repair_design stopped
 pass started again with it held; 8 sizing rounds took setup at SS from -24.4 ps to +27.6 ps (hold +35.5 ps at
 SS, +9.2 ps at FF), and the strips stage left violations (M2, M4 and M6 shorts and end-of-line items round
 x 217 um, y 101 to 106 um, and at x 326 and 343 um, near where the reported DRC and router items lie). The
-first cleanup round cleared 176 nets and its session was then killed (``child killed: kill signal``) at the
-end of the session's time, so the cleanup's outcome on the top is not known.
+first cleanup round cleared 176 nets and its session was then killed (``child killed: kill signal``): the
+kernel's OOM killer stopped the strips session, which with the sessions above it and the cleanup round below
+it held 46.8 GB (runs/27). The cleanup's outcome on the top is not known from this trial.

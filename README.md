@@ -57,12 +57,16 @@ Of the project's own checks on that top, scan flush and the SLVT count pass; fla
 endpoint at -0.0 ps in shift mode at FF; the clock check fails on the thrice-missed insertion (top registers
 467.5 ps, SRAM clock pins 403.4 ps at SS) and on skew (146.3 ps at SS against 80), worse than runs/22's.
 
-No top has been built with the cleanup rounds yet. A `make signoff` of 332e157 in a clean clone (runs/26)
-signed the group off again with the figures above. Its top's route stage left 24 router violations after pass
-20 and its functional ECO pass 49 after pass 10 (runs/25: 16 and 0), and its shift-mode pass then stopped in
-repair_design on a net whose global route missed a pin (RSZ-0074), so the top was not built. 9d5f49f starts
-such a pass again with that net held; a trial of it on that build's database got past the stop, and its
-results are in runs/26 as far as they came.
+No top has been built with the cleanup rounds yet. A build of 7f3ba7e (runs/27), which kept the group and the
+top's stages up to its route from the `make signoff` of 332e157 (runs/26), ran the three top ECO passes again:
+the shift and last passes got past the RSZ-0074 stop by starting again, the last pass sized setup to +27.6 ps
+at SS (hold +35.5 ps at SS, +9.2 ps at FF, on the extraction) and left 17 router violations after its route,
+and its strips stage left 70, in more places than before. The first cleanup round (176 nets) had run 79
+minutes without a result, its detailed route on one core, when these records were written, so no cleanup
+outcome, final database or top sign-off exists for this issue's items yet. The last pass's nested sessions
+held 46.8 GB of the machine's 47 at its cleanup round, and the kernel killed them (runs/26's trial, and this
+build's first start): the build ran with a 40 GB swap file added by hand. 9834662 starts the cleanup from a
+driver session after the pass's sessions have ended; it has run on stubs only, not on the top.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 332e157 with an empty HOME and build folder
 (exit 0). Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
@@ -126,8 +130,13 @@ Open, each with its row in signoff/pending, or its item below:
   registers and the ECO passes' buffers meet, and at the banks' pin edges beside it. The route stage now does
   more of the repair before the detailed route (runs/25), and the strips stage routes what a pass leaves
   again; nets that it routes again can detour round the SRAMs (see above). What the strips stage leaves now
-  goes to the cleanup rounds, and whatever they leave is listed in the pass's report. With no routing row in
-  signoff/pending, a top whose routing still fails ends SIGNOFF FAIL.
+  goes to the cleanup rounds, and whatever they leave is listed in the pass's report. In runs/27 the strips
+  stage took the last pass's 17 violations to 70 (13 of them against a macro's obstruction), and the first
+  cleanup round on them had not ended after 79 minutes. With no routing row in signoff/pending, a top whose
+  routing still fails ends SIGNOFF FAIL. The 9 lvs shorts and the M4.S.1 and M6.S.2 spacing errors (2 each) that the
+  sign-off of df389b8's top reported stay open: no top since has reached sign-off to show them gone.
+- The top's `make signoff` on a 48 GB machine: the last ECO pass's sessions held 46.8 GB at its first cleanup
+  round before 9834662, which has not run on the top (runs/27).
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
   run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
