@@ -86,9 +86,9 @@ canrx.shift_hold.sources = flow/canrx/clock_report.tcl
 canrx.fill = FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL'
 # The detailed route stops after the pass numbered ROUTE_PASSES, counting from 0, so 21 passes (2 h 12 min in
-# run 12), and the top goes on with the violations that are left (flow/canrx/route.tcl). The ECO passes' routes
-# stop after the pass numbered 10: after the pass numbered 4 those of 620e87f had left 24 and 23 violations,
-# still falling.
+# run 12), and the top goes on with the violations that are left (flow/canrx/route.tcl). Each ECO pass's route
+# then runs the router's full schedule, and the pass stops if any violation is left (flow/eco_route.tcl), so the
+# violations of the route stage are worked on in the functional pass and no later stage reads any.
 # Repeaters go in at global route on nets over 160 um: a wire on M2 and M3 (41 ohm and 0.17 fF per um) alone
 # takes 0.9 x 41 x 0.17e-3 x 160^2 = 160 ps of slew there, half the 320 ps limit at SS, which leaves the other
 # half to the driver.
@@ -105,7 +105,7 @@ canrx.route = CORNERS='SS FF' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_lay
 canrx.route.sources = flow/canrx/clock_report.tcl flow/canrx/wire_rc.tcl
 
 # Hold on the extracted route, functional mode then shift mode, and a last functional pass
-canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= ECO_ROUTE_PASSES=10 \
+canrx.eco = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=10 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
   ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 canrx.eco_func = CORNERS='SS FF' MODE=func ECO_FROM=route ECO_TO=eco $(canrx.eco)
 canrx.eco_shift = CORNERS='SS FF' MODE=shift ECO_FROM=eco ECO_TO=shift $(canrx.eco)
@@ -122,23 +122,16 @@ canrx.eco_shift.products = shift.odb shift.spef
 # ECO_REPEATER_REACH um from their driver. The nets of the shift pass's router violations are routed again
 # from scratch (runs/20, trial C). With a reach of 60 um, the 37 pins at SS of runs/21 were left: they hang on
 # one BUFx24 that drives 81 loads over 22 um of M2 and M3 (7.5 kohm of wire in all), 17 um from the centroid
-# of the pins over the limit. At 10 um such a net is split too (runs/22, trial D). Violations that its route
-# leaves are routed again beside 0.1 um strips along the edges of the macros they touch, on the violation's layer
-# and those above it up to M4, and the cells within 0.3 um of a violation away from the macros move aside first
-# (flow/eco_strips.tcl; runs/22 trial F, runs/24 trials L to N).
+# of the pins over the limit. At 10 um such a net is split too (runs/22, trial D). Its route, like the other
+# passes', runs the router's full schedule and must leave no violation.
 canrx.layout_stages = cts shift_hold route eco_func eco_shift eco_setup finish
 canrx.eco_setup = CORNERS='SS FF' MODE=func ECO_PASS=setup ECO_FROM=shift ECO_TO=final ECO_SETUP_MOVES=sizing ECO_SIZING_ROUNDS=8 \
-  ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=10 ECO_REROUTE_FROM=reports/eco_shift_drc.rpt ECO_EDGE_STRIP=0.1 \
+  ECO_REPEATER=BUFx12f_ASAP7_75t_SL ECO_REPEATER_REACH=10 \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=$(canrx.clock_layers) ROUTE_SETUP_MARGIN=30 ROUTE_HOLD_MARGIN=12 HOLD_SHIFT_INPUTS= \
-  ECO_ROUTE_PASSES=10 ECO_SLEW_MARGIN=10 ECO_CLEAN_ROUNDS=3 ECO_CLEAN_STARTS=6 ECO_CLEAN_REACH=1.0 $(canrx.fill) \
-  $(canrx.threads)
-# Violations that the strips stage leaves are routed again in up to ECO_CLEAN_ROUNDS rounds, each with the wires
-# of the named nets and of every net of a cell within ECO_CLEAN_REACH um taken off first and the router's full
-# schedule (flow/eco_clean.tcl), so that the final database carries no violation that a bounded route stopped on.
+  ECO_SLEW_MARGIN=10 $(canrx.fill) $(canrx.threads)
 # The pass runs flow/canrx/eco.tcl through flow/canrx/eco_setup.tcl, which leaves pin swaps out of its setup
 # repair while nets are held.
-canrx.eco_setup.sources = flow/canrx/eco.tcl flow/canrx/wire_rc.tcl flow/eco_route.tcl flow/eco_strips.tcl \
-  flow/eco_clean.tcl flow/eco_clean_round.tcl flow/eco_write.tcl
+canrx.eco_setup.sources = flow/canrx/eco.tcl flow/canrx/wire_rc.tcl flow/eco_route.tcl flow/eco_write.tcl
 canrx.eco_setup.products = final.odb final.spef final.def final.v
 
 # Final figures, with the trunk's taps at each corner

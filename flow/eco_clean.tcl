@@ -1,4 +1,6 @@
 # Router violations left by the last ECO pass's strips stage, routed again in rounds until none is left
+# Outside the build and CI: no stage runs this script. The top's last ECO pass ran it at commit 0d4e886, before each
+# ECO pass's route ran the router's full schedule (flow/eco_route.tcl).
 # The pass's own detailed route and the strips stage (flow/eco_strips.tcl) each stop after ECO_ROUTE_PASSES
 # passes, and whatever they leave would reach the final database as shorts and spacing errors. This session reads
 # no database: it runs each round of flow/eco_clean_round.tcl in a session of its own, from the database that the

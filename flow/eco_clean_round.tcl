@@ -1,4 +1,6 @@
 # One cleanup round of the last ECO pass (flow/eco_clean.tcl): the nets of the router's violations routed again
+# Outside the build and CI: no stage runs this script. The top's last ECO pass ran it at commit 0d4e886, before each
+# ECO pass's route ran the router's full schedule (flow/eco_route.tcl).
 # Every round takes the wires off the nets that the previous report's violations name and off every net of a cell
 # within ECO_CLEAN_REACH um of a violation, takes the global route again for them, and routes with the router's
 # full schedule of passes, with no bound, since the bounded routes stop before the passes that rip up wider

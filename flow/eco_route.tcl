@@ -69,14 +69,12 @@ if {[llength $::env(ECO_BLOCKED)]} {
 }
 
 # Detailed route
-# ECO_ROUTE_PASSES bounds the passes where the level goes on with the violations that are left; without it the
-# route runs to its end and must leave none.
-set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : ""}]
-utl::redirectStringBegin
-set failed [catch {detailed_route -output_drc $out/reports/eco_${pass}_drc.rpt \
-  {*}[expr {$passes eq "" ? {} : [list -droute_end_iter $passes]}] -verbose 1} message]
-set text [utl::redirectStringEnd]
-puts $text
+# The router runs its full schedule, and the pass writes its database only if no violation is left; otherwise it
+# writes eco_PASS_failed.odb for inspection and stops, so that no violation reaches the next stage. The router's
+# log is shown as it runs, and kept for the search for pins without access below.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out/reports/eco_${pass}_drc.rpt -verbose 1} message]
+set text [utl::teeStringEnd]
 if {$failed} {
   set blocked [lsort -unique [lmap {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} \
     $text] {set name}]]
@@ -90,27 +88,10 @@ if {$failed} {
 set report [open $out/reports/eco_${pass}_drc.rpt]
 set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
 close $report
-if {$passes eq ""} {
-  puts "Router violations after the repair in $mode mode: $violations"
-  if {$violations > 0} {
-    write_db $out/eco_${pass}_failed.odb
-    error "detailed route left $violations violations"
-  }
-} else {
-  puts "Router violations after the repair in $mode mode: $violations after the pass numbered $passes, left in the\
-    database"
-}
-
-# Violations at a macro's edge
-# Where ECO_EDGE_STRIP sets a width in um and violations are left, the nets named in them are routed again in a
-# session of their own (flow/eco_strips.tcl), which writes the pass's files in place of this one.
-if {$passes ne "" && $violations > 0 && [info exists ::env(ECO_EDGE_STRIP)] && $::env(ECO_EDGE_STRIP) ne ""} {
-  file copy -force $out/reports/eco_${pass}_drc.rpt $out/reports/eco_${pass}_first_drc.rpt
-  write_db $out/eco_${pass}_routed.odb
-  set ::env(ECO_ROUTED) $out/eco_${pass}_routed.odb
-  flush stdout
-  exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_strips.tcl >@ stdout 2>@ stderr
-  exit 0
+puts "Router violations after the repair in $mode mode: $violations"
+if {$violations > 0} {
+  write_db $out/eco_${pass}_failed.odb
+  error "detailed route left $violations violations"
 }
 
 source flow/eco_write.tcl

@@ -1,4 +1,6 @@
 # Router violations left by an ECO pass's bounded detailed route, routed again beside strips along the macros' edges
+# Outside the build and CI: no stage runs this script. The top's last ECO pass ran it at commit 0d4e886, before each
+# ECO pass's route ran the router's full schedule (flow/eco_route.tcl).
 set out $::env(OUT_DIR)
 set mode $::env(MODE)
 set pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne "" ? $::env(ECO_PASS) : $mode}]

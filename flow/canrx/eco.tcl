@@ -1,8 +1,9 @@
 # Hold of one mode on the extracted wires of the routed top, repaired as an ECO where short, and in the last pass
 # the final database, DEF and netlist
-# This is the shared flow/eco.tcl with a repair of slew and capacitance on every pass, and a detailed route that
-# takes at most ECO_ROUTE_PASSES passes and leaves the violations that remain in the database, counted in the log
-# and in the pass's report, as the top's route stage does (flow/canrx/route.tcl).
+# This is the shared flow/eco.tcl with a repair of slew and capacitance on every pass. As there, each pass's
+# detailed route runs the router's full schedule and the pass stops if any violation is left (flow/eco_route.tcl),
+# so that the violations that the top's route stage leaves after its bounded passes (flow/canrx/route.tcl) are
+# worked on until none is left, and no later stage reads a database with router violations.
 set start $::env(ECO_FROM).odb
 # The script that a start of this pass in a session of its own runs: this one, or the one that sourced it
 set eco_script [expr {[info exists ::eco_script] ? $::eco_script : [info script]}]

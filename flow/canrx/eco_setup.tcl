@@ -1,26 +1,5 @@
 # The top's last ECO pass: the pass of flow/canrx/eco.tcl, with pin swaps left out of its setup repair while any
-# net is held, and the cleanup rounds after it
-# This session reads no database. It runs the pass in a session of its own, and where the pass's strips stage
-# leaves router violations and names its database in eco_setup_clean_from.txt (flow/eco_strips.tcl), it then
-# runs the cleanup rounds (flow/eco_clean.tcl), so that no session of the pass keeps its database while a
-# cleanup round runs.
-if {![info exists ::env(ECO_SESSION)]} {
-  set out $::env(OUT_DIR)
-  set pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne "" ? $::env(ECO_PASS) : $::env(MODE)}]
-  set pending $out/eco_${pass}_clean_from.txt
-  file delete $pending
-  set ::env(ECO_SESSION) 1
-  flush stdout
-  exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
-  if {[file exists $pending]} {
-    set file [open $pending]
-    set ::env(ECO_CLEAN_FROM) [read -nonewline $file]
-    close $file
-    set ::env(ECO_CLEAN_ROUND) 1
-    exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_clean.tcl >@ stdout 2>@ stderr
-  }
-  exit 0
-}
+# net is held
 
 # The pass
 # The pass holds the nets whose global route misses pins (EST-0026) and sizes for setup around them. In the make

@@ -1,4 +1,6 @@
 # Test case for the last ECO pass's cleanup rounds (flow/eco_clean.tcl), from a routed group database
+# Outside the build and CI: no stage runs this script. The top's last ECO pass ran it at commit 0d4e886, before each
+# ECO pass's route ran the router's full schedule (flow/eco_route.tcl).
 # Two NAND2 cells near the die's center move 108 dbu to the right, and the router's check of a box 3 um round
 # them is written as the report that the strips stage would leave. Used in runs/26:
 #   CASE_FROM=build/canrx_group/route.odb CASE_TO=OUT/case.odb CASE_REPORT=OUT/reports/eco_test_drc.rpt \
