@@ -328,10 +328,9 @@ FAIL with 29 checks passed and these misses:
   signal wire and an SRAM's obstruction: net24237 on M2 along the east edge
   of message bank 4 (x = 343.744 um) and net13503 on M3 along the north edge
   of filter RAM 2 (y = 98.640 um). The GDS holds no SRAM layout, so the chip's
-  DRC with the real SRAMs decides whether they are errors there. The flow's
-  last ECO pass now routes such nets again beside strips along the SRAM
-  edges and moves cells aside at violations away from them; on runs/23's
-  last-pass database that passed sign-off's routing check (runs/24).
+  DRC with the real SRAMs decides whether they are errors there. Each of the
+  flow's ECO passes now runs the router's full schedule and stops the build
+  if any violation is left, so no final database carries such a marker.
 - The project's clock check: the top's flops reach 404.1 ps at SS against
   350 ps, with 87.8 ps of skew at SS and 82.6 ps at FF against 80 ps, and the
   clock slew is 109.1 ps at TT against 60 ps at one trunk node. The trunk

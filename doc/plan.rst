@@ -656,38 +656,14 @@ group and 2.0% to the top, since the drops of the two levels add up to the 3%
 limit. The analysis assumes 4 mW for each message bank and 3 mW for each filter
 RAM, 44 mW in all; these are estimates because the SRAM models are abstract.
 
-The top's detailed routes stop after a set number of passes, and the last ECO
-pass of runs/22 left two spacing violations, each between a signal wire on M2
-or M3 and an SRAM's obstruction at the SRAM's edge. Routed again from scratch,
-or for 20 passes, such nets came back beside the same edge. The last ECO pass
-therefore routes the nets of any violation it leaves once more, in a session
-of its own, with a 0.1 um routing obstruction along the whole of each touched
-macro edge on the violation's layer, and removes the obstructions afterwards
-(flow/eco_strips.tcl). On a scratch copy of runs/22's final database this left
-no violation, and sign-off's routing check passed (runs/22, trial F).
-
-The make signoff of c7f2399 (runs/23) left 18 violations after that pass, 14 of
-them in one stretch of the channel under group 1, between the group gate under
-the group's core_clk pin and the bank bus pins (x 216 to 218 um), where the
-channel's long east-west nets, the group's 140 bank pins on M5, the crossbar's
-input registers of that group and an M5 strap pair with its via stacks meet.
-The cells there fill about half of the area, and the global route reported no
-overflow there. Routing the named nets again beside the strips left 7 markers
-at sign-off, 6 of them in that stretch (trial G). Routing more nets again made
-it worse, and pricing the channel lower in the global route took 12 % more
-wire on the whole die (trials H, I and K of runs/24).
-
-What cleared the stretch was moving the cells away from the violations. Each
-standard cell within 0.3 um of a violation that has no macro among its sources
-now moves aside by four fifths of its width before its nets are routed again,
-and is legalized, and the nets of every cell that moves are routed again too.
-At the SRAM edges, a strip on one layer drew the wires to the next layer along
-the same edge, so each strip now goes on the violation's layer and on every
-layer above it up to M4. A strip on M2 at a north edge as well crowded the rows
-that reach the SRAM's pins at its corner. On runs/23's last-pass database these
-rules left sign-off's routing check with 2 markers at bank 4's west edge
-(trial M, strips on M3 and M4 only) and no violation at that edge in the
-router's report with M2 to M4 there (trial N) (runs/24).
+The top's route stage stops its detailed route after a set number of passes
+and goes on with the violations that are left. They lie where the channel
+under groups 1 and 2 meets the groups' bank pins and the banks' pin edges,
+where long east-west nets, the crossbar's input registers and the ECO passes'
+buffers meet. Each ECO pass's detailed route then runs the router's full
+schedule, and a pass that leaves any violation stops the build, so that the
+functional pass works on what the route stage left and no later stage, nor
+the final database, carries a router violation (flow/eco_route.tcl).
 
 The make signoff of runs/24 put 573 slew buffers and 278 hold buffers into
 the routed top in its first ECO pass, and its three passes left 418, 278 and
@@ -712,17 +688,6 @@ changes move that work ahead of the detailed route (runs/25):
   put 216 endpoints there against the extraction's 445; 4,421 lie within
   20 ps, so a wider margin would buffer thousands), and setup to 30 ps, about
   half the remaining gap.
-
-The strips stage was changed twice. Its strips are made after the global
-router has read the layout, so only the detailed router sees them (3 violations
-on runs/24's last pass, all against the strips it removes, against trial P's
-9, trial Q). Of the cells beside violations away from the macros,
-no cell on a clock net is moved aside, and a clock net that a violation names
-keeps its wires, since the stage repairs no timing. Some nets routed again still
-detour round the SRAMs where the channel is full: in trial Q 62 of 471 were
-more than 20 um longer than before, up to 1,074 um for 155 um, and in trial U
-74 of 405, one a clock net whose buffer legalization had moved (38.6 to
-531.3 um). The stage reports them; the detours are not fixed (runs/25).
 
 Group port budgets
 ==================
