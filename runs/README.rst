@@ -77,6 +77,8 @@ Run   Tree                          Level                  Stage         WNS (ps
 26    332e157, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        26
 26    332e157, make signoff         canrx                  routed        -60.1      -1,427.3  +1.0 (FF)  n/a       24     n/a          26
 27    7f3ba7e, make (from run 26)   canrx                  last pass     +27.6      0         +9.2 (FF)  n/a       70     n/a          27
+28    5a3683d, make signoff         canrx_group            sign-off      +4.1       0         +10.9 (FF) 0         0      4,477        28
+28    5a3683d, make signoff         canrx                  global route  +10.1      0         +11.4 (FF) 0         1,123  n/a          28
 ====  ============================  =====================  ============  =========  ========  =========  ========  =====  ===========  ======
 
 The top's area counts its macros and the four groups; its standard cells took 4,194 um2 in run 06 and take
@@ -141,4 +143,7 @@ make signoff rows are one clean clone begun at e747d34 and brought to 332e157 be
 group's sign-off and the first ECO pass's reading of the routed top's extraction, whose DRC column is the
 route stage's router count (runs/26). Run 27's row is a make of 7f3ba7e that kept run 26's group and top route: the last ECO
 pass after sizing, read on the shift pass's extraction, with the strips stage's router count in the DRC column;
-its cleanup round had not ended when the record was written (runs/27).
+its cleanup round had not ended when the record was written (runs/27). Run 28's rows are ``make signoff`` of 5a3683d in
+a clean clone with an empty build folder: the group's sign-off, and the top's route stage after its repairs on
+its own estimate, with the router's count after pass 6 of 21 in the DRC column, where the stage stood when the
+record was written (runs/28).

@@ -13,39 +13,12 @@ the bank crossbar, the AXI4 slave, the register port and the core_clk trunk with
 The design is **not signed off**, and release 1.0 is not made. `canrx_group` is signed off: the `make signoff`
 of runs/25 built it again from an empty folder, byte-identical to the group of runs/23 and runs/24, and signed
 it off again (SIGNOFF PASS, 28 passed: setup +4.1 ps at SS, hold +10.9 ps at FF); every own check of the group
-passed in runs/23. No top has been signed off on the current flow. The last complete top is that of runs/22
-(7a046d2), which ended SIGNOFF FAIL on the routing check alone, with 2 router markers at SRAM edges, and failed
-two own checks: the clock check and flat shift-mode hold. The top's figures in the table below come from that
-run unless a row names another.
+passed in runs/23. No top has been signed off.
 
-The top's flow has changed since runs/22 in these places (runs/24, runs/25):
-
-- The trunk has a non-inverting BUFx12f halfway along each 116 um leg from the center node to the half nodes,
-  and each drives its half node alone (60665cd).
-- The route stage prices wires with the signal layers' figures fitted to the routed top's extraction
-  (`make top-wire-rc`), and repairs to the margins that the ECO passes work to (slew 20 % on its estimate,
-  hold 12 ps, setup 30 ps). On runs/24's routed top the old estimate read setup +9.0 ps where the extraction
-  read -74.1 ps, and the first ECO pass then put 573 slew and 278 hold buffers into the routed layout and left
-  418 router violations. In the `make signoff` of runs/25 the same pass found setup at -56.5 ps (TNS -943.5
-  against -7,249.9 ps), put in 260 slew and 29 hold buffers, and left no router violation.
-- The last ECO pass's strips stage routes a pass's leftover violations again beside strips along the SRAM
-  edges, which only the detailed router sees, and moves cells beside violations away from the macros aside;
-  it moves no cell on a clock net and keeps the wires of clock nets that violations name. Some nets that it
-  routes again detour round the SRAMs (trials P to U of runs/24 and runs/25); it reports them, and the
-  detours are not fixed. On trial P's database (runs/24) such a detour made -967.5 ps of setup.
-- A scan chain that ends on a synchronizer's first stage has its last other flop moved to its end in the
-  top's tree stage (844ff4b); placement's swap of c1e1729 had left the cfg_clk chain on two first stages.
-- Where the last ECO pass's strips stage leaves router violations, up to three cleanup rounds route them again
-  (flow/eco_clean.tcl), each with the wires of the named nets and of every net of a cell within 1 um taken off
-  and the router's full schedule, so that no violation that a bounded route stopped on reaches the final
-  database unlisted. A round that stops on a pin without access (DRT-1231) starts again with the nets round
-  that cell cleared, up to 6 times. It was tested on a case made from the group's routed database (7 markers,
-  routed clean in one round after two such stops, runs/26); it repairs no timing.
-
-The `make signoff` of runs/25 (begun at 60665cd, started again at 844ff4b) built the top with these changes.
-Its three ECO passes left no router violation, and sign-off of that top ended SIGNOFF FAIL with 28 checks
-passed, among them routing, lvs, drc, slack (setup +18.8 ps at SS, hold +5.5 ps), clocks (worst clock slew at
-TT 58.4 ps), IR drop, power (77.6 mW) and the record. It failed two checks:
+The last top that was laid out to GDS and signed off is that of the `make signoff` of runs/25 (begun at 60665cd,
+started again at 844ff4b). Its three ECO passes happened to leave no router violation, and sign-off of that top
+ended SIGNOFF FAIL with 28 checks passed, among them routing, lvs, drc, slack (setup +18.8 ps at SS, hold +5.5
+ps), clocks (worst clock slew at TT 58.4 ps), IR drop, power (77.6 mW) and the record. It failed two checks:
 
 - crossings: the cfg_clk scan chain still ends on `u_cfg_bridge.u_alive_sync.sync_stage1`. The tree stage's
   fix ran ahead of the stage's own leaf-order stitch, which undid it; ebe462d moves it after that stitch
@@ -55,21 +28,33 @@ TT 58.4 ps), IR drop, power (77.6 mW) and the record. It failed two checks:
 
 Of the project's own checks on that top, scan flush and the SLVT count pass; flat timing passes but for one
 endpoint at -0.0 ps in shift mode at FF; the clock check fails on the thrice-missed insertion (top registers
-467.5 ps, SRAM clock pins 403.4 ps at SS) and on skew (146.3 ps at SS against 80), worse than runs/22's.
+467.5 ps, SRAM clock pins 403.4 ps at SS) and on skew (146.3 ps at SS against 80). The top's rows in the table
+below come from runs/22 (7a046d2), the last top with every own check run, unless a row names another run.
 
-No top has been built with the cleanup rounds yet. A build of 7f3ba7e (runs/27), which kept the group and the
-top's stages up to its route from the `make signoff` of 332e157 (runs/26), ran the three top ECO passes again:
-the shift and last passes got past the RSZ-0074 stop by starting again, the last pass sized setup to +27.6 ps
-at SS (hold +35.5 ps at SS, +9.2 ps at FF, on the extraction) and left 17 router violations after its route,
-and its strips stage left 70, in more places than before. The first cleanup round (176 nets) had run 79
-minutes without a result, its detailed route on one core, when these records were written, so no cleanup
-outcome, final database or top sign-off exists for this issue's items yet. The last pass's nested sessions
-held 46.8 GB of the machine's 47 at its cleanup round, and the kernel killed them (runs/26's trial, and this
-build's first start): the build ran with a 40 GB swap file added by hand. 9834662 starts the cleanup from a
-driver session after the pass's sessions have ended; it has run on stubs only, not on the top.
+The top's flow since runs/22:
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 332e157 with an empty HOME and build folder
-(exit 0). Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
+- The trunk has a non-inverting BUFx12f halfway along each 116 um leg from the center node to the half nodes,
+  and each drives its half node alone (60665cd).
+- The route stage prices wires with the signal layers' figures fitted to the routed top's extraction
+  (`make top-wire-rc`), and repairs to the margins that the ECO passes work to (slew 20 % on its estimate,
+  hold 12 ps, setup 30 ps). In the `make signoff` of runs/25 the first ECO pass then found setup at -56.5 ps
+  on the extraction and put in 260 slew and 29 hold buffers, against 573 and 278 on runs/24's routed top.
+- The route stage's detailed route stops after 21 passes and goes on with what it leaves. Each ECO pass's
+  detailed route runs the router's full schedule, and a pass that leaves any router violation writes
+  `eco_PASS_failed.odb` and stops the build (flow/eco_route.tcl, 832ae2e), so no later stage, nor the final
+  database that the finish stage and sign-off read, carries one. The strips stage and the cleanup rounds that the last pass ran
+  up to 0d4e886 (flow/eco_strips.tcl, flow/eco_clean.tcl, flow/eco_clean_round.tcl, scripts/eco_clean/case.tcl)
+  stay in the tree; no stage or CI runs them, and they run at 0d4e886.
+- A scan chain that ends on a synchronizer's first stage has its last other flop moved to its end in the
+  top's tree stage (844ff4b), after the stage's own leaf-order stitch (ebe462d).
+
+A `make signoff` of 5a3683d (whose flow is 832ae2e's) from an empty build folder, on the 47 GB machine without
+swap (runs/28), signed the group off again with the same figures and had reached the top's route stage, its
+detailed route at pass 6 of 21 (1,123 violations after it, at 03:29), when these records were written. The top's ECO passes with the full-schedule route have
+not run, so no top with this mend has been laid out, and the mend is not shown on the top.
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 5a3683d with an empty HOME and build folder (exit 0, 21 minutes,
+beside the top's route stage); the commits after it change only records. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
@@ -125,18 +110,15 @@ from that layout. The RTL is frozen at commit 274a552.
 
 Open, each with its row in signoff/pending, or its item below:
 
-- The top's routing. runs/22's top kept 2 router markers at SRAM edges. The last ECO pass kept 18 violations
-  in runs/23 and 407 in runs/24, in the channel under groups 1 and 2, where long nets, bank pins, input
-  registers and the ECO passes' buffers meet, and at the banks' pin edges beside it. The route stage now does
-  more of the repair before the detailed route (runs/25), and the strips stage routes what a pass leaves
-  again; nets that it routes again can detour round the SRAMs (see above). What the strips stage leaves now
-  goes to the cleanup rounds, and whatever they leave is listed in the pass's report. In runs/27 the strips
-  stage took the last pass's 17 violations to 70 (13 of them against a macro's obstruction), and the first
-  cleanup round on them had not ended after 79 minutes. With no routing row in signoff/pending, a top whose
-  routing still fails ends SIGNOFF FAIL. The 9 lvs shorts and the M4.S.1 and M6.S.2 spacing errors (2 each) that the
-  sign-off of df389b8's top reported stay open: no top since has reached sign-off to show them gone.
-- The top's `make signoff` on a 48 GB machine: the last ECO pass's sessions held 46.8 GB at its first cleanup
-  round before 9834662, which has not run on the top (runs/27).
+- The top's routing, lvs and drc. The sign-off of df389b8's top failed them with 9 lvs shorts, the M4.S.1 and
+  M6.S.2 spacing errors (2 each) and router markers, which the ECO passes' bounded routes and the strips stage
+  had left in the final database. Since 832ae2e each ECO pass routes to the router's end and stops the build on
+  any violation left. No top has run those passes yet (runs/28), so the items are not shown gone; a top whose
+  passes cannot route clean now stops in that pass instead of reaching sign-off. With no routing row in
+  signoff/pending, a top whose routing still fails ends SIGNOFF FAIL.
+- The time of the top's `make signoff`: on this machine the group's layout took 2 h 16 min and the top's route
+  stage more than 2 h 18 min (begun at 01:11 and not ended at 03:29) (runs/28), so a `make signoff` does not fit one working session here. The memory
+  of the top's ECO passes with the full-schedule route has not been measured.
 - The top's core_clk insertion. Three well-founded attempts have missed 350 ps at the top's flops: the plan's
   first split (runs/14, 489.3 ps), the trials of runs/15, and the third plan (runs/16 to runs/22, 403.8 ps in
   run 19, 405.0 ps in runs/21 and 404.1 ps in runs/22).
