@@ -42,19 +42,21 @@ The top's flow since runs/22:
 - The route stage's detailed route stops after 21 passes and goes on with what it leaves. Each ECO pass's
   detailed route runs the router's full schedule, and a pass that leaves any router violation writes
   `eco_PASS_failed.odb` and stops the build (flow/eco_route.tcl, 832ae2e), so no later stage, nor the final
-  database that the finish stage and sign-off read, carries one. The strips stage and the cleanup rounds that the last pass ran
-  up to 0d4e886 (flow/eco_strips.tcl, flow/eco_clean.tcl, flow/eco_clean_round.tcl, scripts/eco_clean/case.tcl)
-  stay in the tree; no stage or CI runs them, and they run at 0d4e886.
+  database that the finish stage and sign-off read, carries one. The strips stage and the cleanup rounds that
+  the last pass ran up to 0d4e886 (flow/eco_strips.tcl, flow/eco_clean.tcl, flow/eco_clean_round.tcl,
+  scripts/eco_clean/case.tcl) stay in the tree; no stage or CI runs them, and they run at 0d4e886.
 - A scan chain that ends on a synchronizer's first stage has its last other flop moved to its end in the
-  top's tree stage (844ff4b), after the stage's own leaf-order stitch (ebe462d).
+  top's tree stage (844ff4b).
 
 A `make signoff` of 5a3683d (whose flow is 832ae2e's) from an empty build folder, on the 47 GB machine without
 swap (runs/28), signed the group off again with the same figures and had reached the top's route stage, its
-detailed route at pass 6 of 21 (1,123 violations after it, at 03:29), when these records were written. The top's ECO passes with the full-schedule route have
-not run, so no top with this mend has been laid out, and the mend is not shown on the top.
+detailed route at pass 6 of 21 (1,123 violations after it, at 03:29), when these records were written. The
+top's ECO passes with the full-schedule route have not run, so no top with this mend has been laid out, and
+the mend is not shown on the top.
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 5a3683d with an empty HOME and build folder (exit 0, 21 minutes,
-beside the top's route stage); the commits after it change only records. Figures below name their run; every top figure rests on the abstract SRAM models and is an estimate.
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 5a3683d with an empty HOME and build folder
+(exit 0, 21 minutes, beside the top's route stage); the commits after it change only records. Figures below
+name their run; every top figure rests on the abstract SRAM models and is an estimate.
 
 ## Targets and results
 
